@@ -33,6 +33,13 @@ set start [clock milliseconds]
 global_placement -timing_driven -density $place_density
 stage_time "global placement" $start
 
+# One tie cell for each tied pin, placed beside it, so that no tie drives a
+# long net (a shared tie drove ten buffers at 409 ps of slew in an earlier run).
+set start [clock milliseconds]
+repair_tie_fanout -separation 1 [join $tie_low /]
+repair_tie_fanout -separation 1 [join $tie_high /]
+stage_time "tie cells" $start
+
 # chains by location
 set start [clock milliseconds]
 scan_stitch_chains

@@ -73,7 +73,9 @@ proc scan_clock_root {net} {
 # the clk flops in bands of equal count from south to north. Each runs east
 # along the lower half of its band and back west along the upper half, so
 # that it starts and ends near its ports on the west edge. Chain 15 takes the
-# hclk flops the same way in one band.
+# hclk flops the same way in one band. Within each half, the flops of one
+# clock-gate branch follow each other, so that a chain steps between branches,
+# whose clock arrivals differ most, only a few times.
 proc scan_stitch_chains {} {
   global scan_chain_count scan_hclk_chain
   set block [ord::get_db_block]
@@ -96,7 +98,7 @@ proc scan_stitch_chains {} {
       error "scan: [$inst getName] is clocked from '$root', not clk or hclk"
     }
     lassign [$inst getLocation] x y
-    lappend flops($root) [list $inst $x $y]
+    lappend flops($root) [list $inst $x $y $net_name]
   }
 
   set chains {}
@@ -139,14 +141,34 @@ proc scan_stitch_chains {} {
   }
 }
 
-# Order one band: east along its lower half, back west along its upper half
+# Order one band: east along its lower half, back west along its upper half.
+# In each half the branches (flops on one clock net before the tree) come in
+# the order of their mean x, and each branch's flops in order of x.
 proc scan_band_order {members} {
   set half [expr {[llength $members] / 2}]
-  set lower [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+  set lower [scan_branch_order [lrange $members 0 [expr {$half - 1}]] -increasing]
+  set upper [scan_branch_order [lrange $members $half end] -decreasing]
+  return [concat $lower $upper]
+}
+
+proc scan_branch_order {members direction} {
+  set branches [dict create]
+  foreach member $members {
+    dict lappend branches [lindex $member 3] $member
+  }
+  set keyed {}
+  dict for {net list} $branches {
+    set sum 0
+    foreach member $list {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $list]}] $list]
+  }
   set order {}
-  foreach member [concat $lower $upper] {
-    lappend order [lindex $member 0]
+  foreach branch [lsort -real $direction -index 0 $keyed] {
+    foreach member [lsort -integer $direction -index 1 [lindex $branch 1]] {
+      lappend order [lindex $member 0]
+    }
   }
   return $order
 }

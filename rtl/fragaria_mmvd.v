@@ -160,8 +160,9 @@ module fragaria_mmvd #(
   wire result_valid_int;
 
   // every enable is forced on in reset, so gated registers see their synchronous reset
-  assign window_clock_enable   = window_valid | window_writer_active | ~reset_n;
-  assign original_clock_enable = original_valid | original_writer_active | ~reset_n;
+  // The writers' enables come from their own registers, not from the late link valids.
+  assign window_clock_enable   = window_writer_active | ~reset_n;
+  assign original_clock_enable = original_writer_active | ~reset_n;
   assign coarse_clock_enable   = search_enable | ~reset_n;
   assign source_clock_enable   = search_enable | ~reset_n;
   assign surface_clock_enable  = search_enable | ~reset_n;

@@ -184,6 +184,18 @@ module mmvd_original_writer (
     end
   end
 
-  assign active = orig_write_request | decimate_pending | decimated_full | tail_pending | loaded;
+  // Keeps the gated clock running while a row can be taken (ready is high or rises at the
+  // next edge) and until every write of a taken row is done. It does not read
+  // original_valid, which arrives late in the cycle, so the gate's enable comes from
+  // registers. With ready low, take is low, and the next ready is ready_idle.
+  wire request_idle;
+  wire ready_idle;
+
+  assign request_idle = move | (orig_write_request & ~written);
+  assign ready_idle   = row_count[0] ? (~request_idle & ~decimated_full_next)
+                                     : ((row_count != 4'd0) | (~tail_pending & write_free));
+
+  assign active = original_ready | ready_idle
+                | orig_write_request | decimate_pending | decimated_full | tail_pending | loaded;
 
 endmodule

@@ -303,8 +303,12 @@ module mmvd_window_writer (
     end
   end
 
-  // keeps the gated clock running until every write of a taken beat is done
-  assign active = write_first | win_write_enable_l0 | win_write_enable_l1 | (|half_pending)
+  // Keeps the gated clock running while a beat can be taken (ready is high or rises at the
+  // next edge) and until every write of a taken beat is done. It does not read window_valid,
+  // which arrives late in the cycle, so the gate's enable comes from registers. With ready
+  // low, take is low, so base_ok and decimated_ok alone give the next ready.
+  assign active = window_ready | (base_ok & decimated_ok)
+                | write_first | win_write_enable_l0 | win_write_enable_l1 | (|half_pending)
                 | serial_valid | (skid_count != 2'd0) | (fill_count != 3'd0) | assembly_full
                 | tail_pending | loaded;
 
