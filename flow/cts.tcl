@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 read_kit
 
 # A trial run may read and write another build folder.
@@ -211,6 +212,115 @@ write_db $out_dir/tree.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
 estimate_parasitics -placement
+
+# Registers on port paths: those that a data input reaches and those that
+# reach an output, by instance name. Clock, reset and test-control ports are
+# left out, as are the macros, which have their own clock buffers.
+proc port_registers {} {
+  set inputs [get_ports {window_* command_* original_* result_ready h* scan_in*}]
+  set outputs [all_outputs]
+  set found [dict create]
+  foreach {side ports} [list -from $inputs -to $outputs] {
+    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes slow] {
+      set pin [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The sign-off holds registers on port paths within 5% of the period of the
+# mean arrival at every corner (47 ps on clk, 125 ps on hclk). A port
+# register further than two thirds of that from the mean moves to the leaf
+# net of its own branch (the same clock gate) whose registers' mean arrival is
+# nearest the mean, among the leaf nets driven from within a short reach.
+proc balance_port_registers {reach} {
+  set block [ord::get_db_block]
+  set moved 0
+  set leaves [dict create]
+  foreach clock {clk hclk} {
+    set period [get_property [get_clocks $clock] period]
+    set target($clock) [mean_clock_arrival $clock slow]
+    set allowed($clock) [expr {2.0 / 3.0 * 0.05 * $period}]
+  }
+
+  # leaf nets by clock and branch, with their registers' mean arrival at SS
+  foreach clock {clk hclk} {
+    foreach net [clock_tree_nets [$block findNet $clock] 1] {
+      if {![clock_leaf $net]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set times {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend times [slow_arrival [pin_name $iterm] $clock]
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict lappend leaves "$clock [clock_branch $net]" [list $net {*}[box_center [[$driver getInst] getBBox]] $mean]
+    }
+  }
+
+  foreach inst [port_registers] {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set clock [scan_clock_root $net]
+    if {$clock ni {clk hclk}} {
+      continue
+    }
+    set error [expr {[slow_arrival [pin_name $pin] $clock] - $target($clock)}]
+    if {abs($error) <= $allowed($clock)} {
+      continue
+    }
+    lassign [box_center [$inst getBBox]] x y
+    set best ""
+    foreach leaf [dict get $leaves "$clock [clock_branch $net]"] {
+      lassign $leaf candidate leaf_x leaf_y mean
+      if {[ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] > $reach} {
+        continue
+      }
+      set leaf_error [expr {$mean - $target($clock)}]
+      if {$best eq "" || abs($leaf_error) < abs($best_error)} {
+        set best $candidate
+        set best_error $leaf_error
+      }
+    }
+    if {$best ne "" && abs($best_error) < abs($error) && $best ne $net} {
+      $pin disconnect
+      $pin connect $best
+      incr moved
+      puts [format "cts: %s from %+.1f ps to about %+.1f ps of the mean, on %s" \
+        [$inst getName] $error $best_error [$best getName]]
+    } else {
+      puts [format "cts: %s stays %+.1f ps from the mean, no nearer leaf within %.0f um" \
+        [$inst getName] $error $reach]
+    }
+  }
+  return $moved
+}
+
+set start [clock milliseconds]
+set moved [balance_port_registers 40]
+puts "cts: $moved port registers moved to other leaf nets"
+if {$moved} {
+  estimate_parasitics -placement
+  read_sdc $project_dir/constraints/func.sdc
+  estimate_parasitics -placement
+}
+stage_time cts "port registers" $start
 
 set summary [open $report_dir/summary.txt w]
 puts $summary "before repair, placement parasitics (ps)"
