@@ -354,6 +354,18 @@ acknowledge before the fabric side leaves reset.
 In scan shift and capture (``test_mode`` at 1) both reset synchronizers are
 bypassed and their outputs follow the reset pins.
 
+Clock gates
+-----------
+
+Each unit's registers sit behind a clock gate of their own, whose enable comes
+from registers of the compute domain, never from a link's valid input, which
+arrives late in the cycle. The window and original writers keep their gates
+open while their link's ready is high or rises at the next edge, and until
+every write of a taken beat is done. The coarse array, fine source and error
+surface are clocked while a search runs, each fine lane while the fine source
+feeds it, and the cost unit also while a result waits. In reset every
+enable is forced on, and with ``scan_en`` high every gate passes the clock.
+
 Floorplan
 ---------
 

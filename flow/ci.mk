@@ -11,7 +11,7 @@ ci:
 test: ci
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 
 ci-layout: $(PLACE) $(PLACE_CHECK) scan-check vt
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE) -j 4 --out $(BUILD)/signoff/ci_early
