@@ -42,17 +42,19 @@ estimate_parasitics -global_routing
 puts $summary "global route, before repair (ps)"
 report_corner_slack $summary
 
-# Repair what the routed estimates show; the router then takes only the changed nets.
+# Repair what the routed estimates show, then route globally again. The
+# router's incremental mode stopped during repair_timing on this design
+# (GRT-0228, an edge usage of 65535 against a limit of 3300), and a whole
+# global route takes under half a minute.
 set start [clock milliseconds]
-set hold_margin 10
-global_route -start_incremental
+set hold_margin 20
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 global_connect
+global_route -congestion_report_file $report_dir/congestion_repair.rpt -verbose
 stage_time route "repair after global route" $start
 
 estimate_parasitics -global_routing
