@@ -34,3 +34,20 @@ bound:
 vt: $(PLACE)
 	$(OPENROAD) -log $(BUILD)/place/vt_shares.log scripts/vt_shares.tcl > /dev/null
 	@grep "^check:" $(BUILD)/place/vt_shares.log
+
+# Utilization over the core rows and clock arrival at the port registers of
+# the routed design. CHECK_DB and CHECK_SPEF name another database, such as
+# the ECO one.
+.PHONY: port-regs
+port-regs: CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
+port-regs: CHECK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+port-regs: $(FINAL)
+	mkdir -p $(BUILD)/port_regs
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -log $(BUILD)/port_regs/run.log scripts/port_registers.tcl > /dev/null; \
+	  status=$$?; grep -h "^utilization:\|^report:\|^check:" $(BUILD)/port_regs/run.log; exit $$status
+
+# Threshold-voltage shares of the routed design
+.PHONY: vt-final
+vt-final: $(FINAL)
+	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -log $(BUILD)/final/vt_shares.log scripts/vt_shares.tcl > /dev/null; \
+	  status=$$?; grep "^check:" $(BUILD)/final/vt_shares.log; exit $$status
