@@ -22,9 +22,16 @@ scan-check: $(PLACE)
 	$(OPENROAD) -log $(BUILD)/place/check_scan_clocks.log scripts/check_scan_clocks.tcl > /dev/null
 	@grep "^check:" $(BUILD)/place/check_scan_clocks.log
 
-# Every result from a clean checkout to GDS, then the whole sign-off run.
+# Every result from a clean checkout to GDS, then the whole sign-off run and
+# the project's own checks. Each runs whatever the others give; the target
+# fails if any of them fails.
+OWN_CHECKS := scan-sim reset-sim bound bound-netlist vt-final port-regs
+
 signoff: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(DESIGN)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Coarse-to-fine bound on the RTL (at most 9 cycles)
 bound:
@@ -51,3 +58,23 @@ port-regs: $(FINAL)
 vt-final: $(FINAL)
 	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -log $(BUILD)/final/vt_shares.log scripts/vt_shares.tcl > /dev/null; \
 	  status=$$?; grep "^check:" $(BUILD)/final/vt_shares.log; exit $$status
+
+# The final netlist, for the simulations below; NETLIST names another.
+NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+.PHONY: scan-sim reset-sim bound-netlist
+
+# Scan shift simulation through every chain (Icarus); the broken copy that
+# must fail is made by: sh tests/scan/run.sh --break swap NETLIST
+scan-sim:
+	sh tests/scan/run.sh $(NETLIST)
+
+# Four-state reset simulation in Icarus: the RTL with its negative case, then the netlist
+reset-sim:
+	sh tests/reset/run.sh
+	sh tests/reset/run.sh $(NETLIST)
+
+# Coarse-to-fine bound at the SRAM macro pins: the pins against the RTL probe, then the netlist
+bound-netlist:
+	sh tests/bound/run_netlist.sh rtl
+	sh tests/bound/run_netlist.sh $(NETLIST)

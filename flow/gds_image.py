@@ -1,9 +1,12 @@
-# Picture of the streamed layout: routing metals M2 to M9 in the kit's colours
+# Picture of the streamed layout: signal metals M3 to M7, each in a colour of
+# its own on a black ground, with the macros dark where no signal crosses them
 # klayout -zz -r flow/gds_image.py -rd gds=X.gds -rd layers=X.lyp -rd out=X.png -rd width=2400
 
 import pya
 
-metals = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (80, 0), (90, 0)}
+# M3 green, M4 red, M5 yellow, M6 cyan, M7 violet; M1 and M2 carry the rails,
+# and M8 and M9 only the grid, which would cover the rest.
+colours = {(30, 0): 0x30c050, (40, 0): 0xe04040, (50, 0): 0xe0c030, (60, 0): 0x30c0e0, (70, 0): 0xc050d0}
 
 view = pya.LayoutView()
 index = view.load_layout(gds, True)
@@ -12,11 +15,15 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# The cells' own layers would cover the wiring.
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    layer.visible = (layer.source_layer, layer.source_datatype) in metals
+    key = (layer.source_layer, layer.source_datatype)
+    layer.visible = key in colours
+    if key in colours:
+        layer.fill_color = colours[key]
+        layer.frame_color = colours[key]
+        layer.dither_pattern = 2
     view.set_layer_properties(iterator, layer)
     iterator.next()
 
