@@ -22,6 +22,11 @@ if {!$::free_test_controls} {
 # scan_en stays free here: held at 1 it would stop every clock at the clock
 # gates in OpenSTA, and the scan-in hold of the gated flops would go unchecked.
 
+# The tester holds rst_n inactive through shift, so the reset synchronizers'
+# asynchronous pins see no edge; the scan chains ignore rst_n either way,
+# since every reset in them is synchronous and SE selects SI.
+set_case_analysis 1 [get_ports rst_n]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

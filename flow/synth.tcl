@@ -25,9 +25,18 @@ foreach file $rtl_files {
 }
 hierarchy -check -top $design
 
+# Flip-flops are kept until mapping, so that synthesis merges no equal
+# registers and each keeps its RTL name. The sign-off's rtl check could not
+# pair the registers once the Gray count's top bit had been merged into the
+# binary count's at a synchronizer input. (Tcl's own proc hides Yosys's.)
+yosys proc
+setattr -set keep 1 {t:$*ff*}
+
 # generic synthesis, flat
 synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 opt -purge
+setattr -unset keep t:*DFF*
+opt_clean -purge
 
 # Keep register names for equivalence: one cell per bit, named after its output
 splitnets

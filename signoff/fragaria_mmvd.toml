@@ -97,8 +97,8 @@ reason = "the registered fabric reset enters clk through a two-stage synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.request", "u_config_sync.result_count[1]", "u_config_sync.result_gray[0]", "u_config_sync.u_acknowledge_sync.d[0]"]
-reason = "commit request and acknowledge levels, and the Gray-coded result count (its top bit equals the binary count's), each through a two-stage synchronizer"
+from = ["u_config_sync.request", "u_config_sync.result_gray", "u_config_sync.u_acknowledge_sync.d[0]"]
+reason = "commit request and acknowledge levels, and the Gray-coded result count, each bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
