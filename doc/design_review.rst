@@ -89,8 +89,9 @@ design's JSON file, and the layout figures by their run in the runs table.
      - Every clock-gate enable is ORed with the domain's reset; the minimum
        reset length covers the enable and the gate latch.
      - ``reset_both +seed=5`` (resets at the minimum length from random
-       traffic); four-state reset simulation and gate simulation from random
-       starts are still to be run
+       traffic); ``make reset-sim`` (four-state, RTL and netlist); sign-off
+       ``gatesim`` from random starts, passed on the first routed block
+       (runs/backend_first.rst)
    * - 9
      - With the lanes split around the window pairs, about 1,225 nets crossed
        the L0 pair on M6 against about 1,200 usable tracks.
@@ -104,14 +105,16 @@ design's JSON file, and the layout figures by their run in the runs table.
      - medium
      - Grid of M1 and M2 rails, the kit's M5 and M6 straps, 0.544 um M7
        straps and a 1.6 um M8 and M9 mesh, with the kit's via cut pitches.
-     - sign-off ``ir`` with feed points at a 50 um pitch on M9, still to be
-       run on a routed block
+     - sign-off ``ir`` with feed points at a 50 um pitch on M9: on the first
+       routed block 4.18% on VDD and 3.57% on VSS, over the 3% limit and
+       still open
    * - 11
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the clock
        gates, so the flow never repairs hold on shift paths.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
-     - sign-off ``slack`` in ``shift`` at the fast corner, still to be run
+     - sign-off ``slack`` in ``shift`` at the fast corner: setup and hold
+       met on the first routed block
    * - 12
      - A compute reset alone in mid-burst: a sender that was not reset would
        continue at beat 101 and misalign every later base.

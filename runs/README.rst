@@ -18,7 +18,23 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-22  539d92c   5          GRT      -13.6        -29.7       n/a      0                 11,706      place_ci.rst
 12-23  d3c2ee8   5          GRT      -19.2        -110.4      n/a      0                 11,555      place_ci.rst
 12-22  5fc9edc   6          CTS      -97.2        -673.8      +7.8     n/a               n/a         backend_trial.rst
+12-23  85a6a59   5          GRT      -48.7        -194.8      n/a      0                 11,617      backend_first.rst
+12-23  39034f4   5          CTS      -1.6         -3.4        +8.4     n/a               n/a         backend_first.rst
+12-23  c98a5ab   5          GRT      -10.3        -43.6       +13.1    0                 n/a         backend_first.rst
+12-23  c98a5ab   5          GRT      -13.3        -99.4       -3.0     0                 n/a         backend_first.rst
+12-23  c98a5ab   5          routed   +2.7         0           +0.3     0         0       12,613      backend_first.rst
+12-23  1253309   5          GRT      -4.9         -37.8       +15.3    0                 n/a         backend_second.rst
+12-23  1253309   5          routed   +9.6         0           +1.9     0         0       12,836      backend_second.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack
-here. Hold is not measured before the clock tree.
+here. Hold is not measured before the clock tree; from the tree on it is the
+worst hold slack at FF, with placement parasitics (CTS), global-route
+parasitics (GRT) or extracted ones (routed). The two c98a5ab GRT rows are
+the route stage's hold repair on global-route estimates (kept) and on
+placement estimates (stopped). The routed rows give setup from the flow's own
+extraction and hold from the whole sign-off run (first pass +0.3 ps, second
++1.9 ps, where the flow's extraction read -2.2 ps); DRC is the router's
+marker count, and area the standard-cell area from the sign-off's placement
+figures. ``signoff.csv`` holds the main figures of the second pass's whole
+sign-off run (written by ``signoff run --record``).

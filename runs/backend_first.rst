@@ -118,3 +118,44 @@ What follows
   endpoints that had 0 to 20 ps; hold at FF came out at +0.3 ps.
 - The sign-off's rtl check failed on this netlist, with equiv and gatesim
   passing; the cause and its fix in synthesis are in ``rtl_check.rst``.
+
+Whole sign-off run and the own checks
+-------------------------------------
+
+``signoff run signoff/fragaria_mmvd.toml -j 8`` on this block, from the
+clean checkout at c98a5ab, took 1,194 s (12.3 GB at most)::
+
+   SIGNOFF FAIL fragaria_mmvd (not signed off): 9 passed; failed: gatesim, equiv, structure,
+   crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics;
+   open: rtl, ir, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+Each of the fourteen failed checks passed all its own items and failed only
+on its row in signoff/pending, which still said that the block was not yet
+routed ("nothing fails under the pending row ...: remove the row"). The real
+misses::
+
+   rtl       fail registers: 4930 of 12065 registers' next states differ from the RTL
+   ir        fail drop/VDD: 4.1761 % (at most 3), 29.2 mV at clkbuf_3_2__f_source_clk (191.268, 59.13)
+             fail drop/VSS: 3.5737 % (at most 3), 25 mV at clkbuf_3_7__f_g_lane[4].u_cg_lane.gated_clk (279.936, 73.98)
+   slack     fail removal/shift/FF: -0.069767 ns (at least 0), rst_n to u_reset_sync_clk.stage1$_DFF_PN0_/RESETN
+   clocks    fail slew/func/TT: 101.96 ps (at most 60), base_index$_SDFF_PN0_/CLK; 1 of 12052 pins over
+   electrical fail slew/func/SS: 8 pins over; worst u_cost_unit.unit_tag[3]$_DFFE_PP_/SI 0.4828 ns (at most 0.32)
+   record    runs/signoff.csv has no row for fragaria_mmvd
+
+Setup and hold passed in ``func`` at SS, TT and FF (setup +2.7 ps at SS, hold
++0.3 ps at FF) and setup and hold in ``shift``; gatesim passed 20 runs on
+the synthesized and the routed netlist; DRC found no marker outside the 17
+rules that stock blocks break (on 93 of 462 windows); power 79.1 mW on the
+workload (the SRAMs' share an estimate). The register that fails the clock
+slew sits on a trunk net of the tree (clknet_1_1_0_clk_regs, which drives
+eleven leaf buffers from 40 to 250 um), where the tree builder left it.
+
+``make -k scan-sim reset-sim bound bound-netlist vt-final port-regs`` on the
+same build (commit 3050b27, whose flow changes touch only these checks and
+the picture) passed: all 16 chains shifted (790 or 791 flops on clk, 194 on
+hclk), RESET PASS on the RTL and on the routed netlist, with the negative
+case failing as it must, 7 cycles over 48 bases at the routed netlist's
+macro pins, SLVT 6.4% and RVT 78.5% of 96,074 cells, and the port registers
+on clk at 422.9 to 479.7 ps at SS (worst offset 29.7 ps) and 251.4 to 298.9
+ps at FF (31.3 ps).

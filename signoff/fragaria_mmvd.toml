@@ -85,12 +85,6 @@ modes = ["func"]
 reason = "the compute reset asserts asynchronously and is released through a two-stage reset synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan test test_mode bypasses the reset synchronizers, and the tester holds rst_n inactive during shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["u_config_sync.u_fabric_reset_sync.d[0]"]
 reason = "the registered fabric reset enters clk through a two-stage synchronizer and clears the bank valid bits there"
