@@ -3,13 +3,15 @@
 CTS := $(BUILD)/cts/$(DESIGN).odb
 ROUTE := $(BUILD)/final/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).gds
+ECO := $(BUILD)/eco/$(DESIGN).odb
 BACKEND_TCL := flow/report_stage.tcl constraints/func.sdc $(SETUP)
 
-.PHONY: cts route final clean-cts clean-route
+.PHONY: cts route final eco clean-cts clean-route clean-eco
 
 cts: $(CTS)
 route: $(ROUTE)
 final: $(FINAL)
+eco: $(ECO)
 
 # Each stage starts from the database of the stage before it.
 $(CTS): $(PLACE) flow/cts.tcl $(BACKEND_TCL)
@@ -30,8 +32,21 @@ $(FINAL): $(ROUTE) flow/final.tcl flow/gds_image.py $(BACKEND_TCL)
 	@cat $(@D)/final.time
 	@cat $(@D)/reports/summary.txt
 
+# The ECO repairs the routed database and reads the final stage's
+# extraction; its GDS, netlist and extraction go to the eco folder, and the
+# typical corner is reported in a session of its own.
+$(ECO): $(FINAL) flow/eco.tcl flow/report_typical.tcl $(BACKEND_TCL)
+	mkdir -p $(@D)
+	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/eco.time $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
+	BUILD_DIR=$(BUILD) STAGE=eco $(TIME) -o $(@D)/typical.time $(OPENROAD) -log $(@D)/typical.log flow/report_typical.tcl > /dev/null
+	@cat $(@D)/eco.time $(@D)/typical.time
+	@cat $(@D)/reports/summary.txt $(@D)/reports/summary_typical.txt
+
 clean-cts: clean-route
 	rm -rf $(BUILD)/cts
 
-clean-route:
+clean-route: clean-eco
 	rm -rf $(BUILD)/route $(BUILD)/final
+
+clean-eco:
+	rm -rf $(BUILD)/eco

@@ -25,6 +25,7 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-23  c98a5ab   5          routed   +2.7         0           +0.3     0         0       12,613      backend_first.rst
 12-23  1253309   5          GRT      -4.9         -37.8       +15.3    0                 n/a         backend_second.rst
 12-23  1253309   5          routed   +9.6         0           +1.9     0         0       12,836      backend_second.rst
+12-23  c98a5ab   5          ECO      +2.7         0           +8.3     n/a       0       n/a         eco_trial.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack
@@ -36,5 +37,6 @@ placement estimates (stopped). The routed rows give setup from the flow's own
 extraction and hold from the whole sign-off run (first pass +0.3 ps, second
 +1.9 ps, where the flow's extraction read -2.2 ps); DRC is the router's
 marker count, and area the standard-cell area from the sign-off's placement
-figures. ``signoff.csv`` holds the main figures of the second pass's whole
+figures. The ECO row is a trial of ``make eco`` on the first pass's block,
+with the flow's extraction for both setup and hold. ``signoff.csv`` holds the main figures of the second pass's whole
 sign-off run (written by ``signoff run --record``).

@@ -1,0 +1,432 @@
+# ECO on the routed design: clock pins off the trunk, electrical and timing repair, incremental routing and the final views (openroad)
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+read_kit
+
+# A trial run may read and write another build folder.
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir [file normalize $::env(BUILD_DIR)]
+}
+set out_dir $build_dir/eco
+set report_dir $out_dir/reports
+file mkdir $report_dir
+read_db $build_dir/final/$design.odb
+set block [ord::get_db_block]
+
+# Sign-off's functional mode first, for the figures before the ECO
+set ::free_test_controls 0
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+set_parasitic_models
+set_dont_use $dont_use
+
+# extracted parasitics of the routed design
+set start [clock milliseconds]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final/$design.spef
+}
+stage_time eco "parasitics" $start
+
+# Pins over the slew limit at one corner, from the report written to file
+proc slew_misses {corner file} {
+  report_check_types -scenes $corner -violators -max_slew -max_capacitance -max_fanout > $file
+  set channel [open $file]
+  set count [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The slowest clock pin of a register (ps, either corner); the SRAMs' pins are left out.
+proc slowest_clock_pin {} {
+  set worst 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set name [get_full_name $pin]
+    }
+  }
+  return [format "slowest clock pin %s, %.1f ps" $name $worst]
+}
+
+set summary [open $report_dir/summary.txt w]
+puts $summary "before the ECO, extracted parasitics, functional mode (ps)"
+report_corner_slack $summary
+foreach corner {slow fast} {
+  puts $summary "$corner: [slew_misses $corner $report_dir/electrical_${corner}_before.txt] electrical misses"
+}
+puts $summary [slowest_clock_pin]
+
+# The flow's SDC leaves scan_en and test_mode free, so that repair sees shift paths too.
+set ::free_test_controls 1
+read_sdc $project_dir/constraints/func.sdc
+
+# Nets of a clock tree from its root net down through buffers and, with
+# through_gates, through clock gates as well
+proc clock_tree_nets {root through_gates} {
+  set found [dict create [$root getName] $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      switch -glob [[$inst getMaster] getName] {
+        BUF* - INV* - CKINV* {set output [$inst findITerm Y]}
+        ICG* {
+          if {!$through_gates} {
+            continue
+          }
+          set output [$inst findITerm GCLK]
+        }
+        default {continue}
+      }
+      set next [$output getNet]
+      if {$next ne "NULL" && ![dict exists $found [$next getName]]} {
+        dict set found [$next getName] $next
+        lappend queue $next
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Output net of a clock buffer, inverter or gate; NULL for a dummy load and
+# "" for any other cell
+proc tree_cell_output {inst} {
+  switch -regexp [[$inst getMaster] getName] {
+    {^(BUF|INV|CKINV)} {return [[$inst findITerm Y] getNet]}
+    {^ICG} {return [[$inst findITerm GCLK] getNet]}
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock arrival (ps, midway between early and late) of a rising edge at a
+# pin, as {corner time} pairs
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  set times {}
+  dict for {clock corners} $arrival {
+    dict for {corner seconds} $corners {
+      lappend times $corner [sta::time_sta_ui $seconds]
+    }
+  }
+  return $times
+}
+
+# Distance (um) between the centers of two instances
+proc inst_distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+  set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+  return [ord::dbu_to_microns [expr {$dx + $dy}]]
+}
+
+# Clock pins on the trunk. The tree builder left a few registers on nets
+# that also drive the next level of buffers, where the wire is long and the
+# slew high (102 ps at TT on one clock pin, against sign-off's 60 ps). Each
+# moves to the nearest leaf net of its own branch, that is, of the same clock
+# gate, among those that clock registers (the SRAMs' own nets run early).
+# Dummy loads, whose output is open, do not make a net a trunk.
+set trunk_pins {}
+set leaves [dict create]
+foreach root {clk hclk} {
+  foreach net [clock_tree_nets [$block findNet $root] 1] {
+    set sinks {}
+    set drives_tree 0
+    set clocks_macro 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [tree_cell_output [$iterm getInst]]
+      if {$output eq ""} {
+        lappend sinks $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set clocks_macro 1
+        }
+      } elseif {$output ne "NULL"} {
+        set drives_tree 1
+      }
+    }
+    if {$drives_tree} {
+      lappend trunk_pins {*}$sinks
+    } elseif {[llength $sinks] && !$clocks_macro} {
+      dict lappend leaves [clock_branch $net] $net
+    }
+  }
+}
+
+# Pins of every net before the edits, to find the nets that they change
+foreach net [$block getNets] {
+  set net_pins([$net getName]) [lsort -integer [concat \
+    [lmap iterm [$net getITerms] {$iterm getId}] [lmap port [$net getBTerms] {$port getId}]]]
+}
+
+# Fillers leave, and the global router tracks each change from here on.
+set start [clock milliseconds]
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
+stage_time eco "incremental global route, start" $start
+
+# Cells as they stand, to find those that the repairs add, resize or move
+foreach inst [$block getInsts] {
+  set cell_state([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set start [clock milliseconds]
+set moves {}
+foreach iterm $trunk_pins {
+  set inst [$iterm getInst]
+  set trunk [$iterm getNet]
+  set best ""
+  foreach leaf [dict get $leaves [clock_branch $trunk]] {
+    foreach other [$leaf getITerms] {
+      set distance [inst_distance $inst [$other getInst]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  set name [pin_name $iterm]
+  set before [pin_arrival $name]
+  $iterm disconnect
+  $iterm connect $best
+  lappend moves $name [$trunk getName] [$best getName] $before
+  puts [format "eco: %s moved from %s to %s, %.1f um from its nearest pin" \
+    $name [$trunk getName] [$best getName] $best_distance]
+}
+puts $summary "clock pins moved off the trunk: [expr {[llength $moves] / 4}]"
+stage_time eco "clock pins" $start
+
+# The resizer estimates each net that it changes, but only once placement
+# estimates exist, and it refuses to start while edits made outside it are
+# pending (EST-0104). So the estimates come after the clock moves, and the
+# extraction replaces them again on every net. The moved nets keep theirs,
+# which no longer matches their pins (STA-1651). On the first routed block
+# that came nearer the routed result than estimates of those nets did (a
+# cost-unit leaf off by 1.5 ps at FF, against 6 ps).
+set start [clock milliseconds]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final/$design.spef
+}
+stage_time eco "parasitics for repair" $start
+
+# Nets that the edits changed lose their wires, to be routed again: those
+# whose pins changed and those of every cell that was added, resized or moved.
+# Returns the counts of such cells and nets.
+proc clear_changed_nets {} {
+  global cell_state net_pins
+  set block [ord::get_db_block]
+  set changed_cells 0
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_state($name)] && $cell_state($name) eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $changed $name]} {
+      continue
+    }
+    set pins [lsort -integer [concat \
+      [lmap iterm [$net getITerms] {$iterm getId}] [lmap port [$net getBTerms] {$port getId}]]]
+    if {![info exists net_pins($name)] || $net_pins($name) ne $pins} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list $changed_cells [dict size $changed]]
+}
+
+# Electrical repair on the extracted slews, with a margin for the change
+# from estimates to extraction on the nets that it buffers
+set start [clock milliseconds]
+repair_design -slew_margin 10
+stage_time eco "repair_design" $start
+
+# repair_timing on a design that reads as routed starts a global route of
+# its own inside ours, so the changed nets lose their wires first. The hold
+# margin covers the change from estimates to extraction on the nets that the
+# ECO touches. A few endpoints of the untouched design lie within it too (two
+# at FF on the first routed block) and get buffers as well.
+set start [clock milliseconds]
+clear_changed_nets
+set hold_margin 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+stage_time eco "repair_timing" $start
+
+# Only new and changed cells are legalized; the rest stay where they are
+# routed, locked for the step.
+set start [clock milliseconds]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_state($name)]} {
+    continue
+  }
+  if {[lindex $cell_state($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set start_location([$inst getName]) [$inst getLocation]
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+stage_time eco "legalization" $start
+
+# the largest legalization move
+set farthest 0
+foreach name [array names start_location] {
+  lassign $start_location($name) x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_cell $name
+  }
+}
+if {$farthest > 0} {
+  puts $summary [format "largest legalization move %.1f um, %s" $farthest $farthest_cell]
+}
+
+lassign [clear_changed_nets] changed_cells changed_nets
+puts $summary "cells added, resized or moved: $changed_cells, nets routed again: $changed_nets"
+
+set start [clock milliseconds]
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -verbose
+stage_time eco "incremental global route, end" $start
+
+# Detailed routing of the changed nets, with a report of the markers every five passes
+set start [clock milliseconds]
+detailed_route \
+  -output_drc $report_dir/drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+stage_time eco "detailed route" $start
+
+# fill as in the route stage
+set start [clock milliseconds]
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+check_placement -verbose
+global_connect
+stage_time eco "fill" $start
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+
+# router markers
+set markers 0
+set channel [open $report_dir/drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $channel
+puts $summary "detailed route markers: $markers"
+
+# GDS as in the final stage, with the technology file made beside the DEF
+set start [clock milliseconds]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt \
+  --output $out_dir/klayout.lyt \
+  --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs \
+  --reference-dir $out_dir
+set cell_gds [lmap flavour {L R SL} {file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds}]
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+  -rd design_name=$design \
+  -rd in_def=$out_dir/$design.def \
+  -rd in_files=[join $cell_gds " "] \
+  -rd seal_file= \
+  -rd out_file=$out_dir/$design.gds \
+  -rd tech_file=$out_dir/klayout.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $report_dir/gds.log
+stage_time eco "GDS" $start
+
+# Sign-off's functional mode on the kit's extraction, read into each corner
+set start [clock milliseconds]
+set ::free_test_controls 0
+read_sdc $project_dir/constraints/func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$design.spef
+}
+stage_time eco "extraction" $start
+
+puts $summary "after the ECO, extracted parasitics, functional mode (ps)"
+report_corner_slack $summary
+foreach corner {slow fast} {
+  puts $summary "$corner: [slew_misses $corner $report_dir/electrical_$corner.txt] electrical misses"
+}
+
+# Each moved clock pin: arrival before and after, and its slew now
+foreach {name trunk leaf before} $moves {
+  set after [pin_arrival $name]
+  set line [format "moved %s from %s to %s:" $name $trunk $leaf]
+  foreach corner {slow fast} {
+    append line [format " %s %.1f to %.1f ps (%+.1f)" $corner [dict get $before $corner] \
+      [dict get $after $corner] [expr {[dict get $after $corner] - [dict get $before $corner]}]]
+  }
+  append line [format ", slew %.1f ps" [get_property [get_pins $name] slew_max]]
+  puts $summary $line
+}
+
+puts $summary [slowest_clock_pin]
+report_clock_arrival $summary
+report_cells $summary
+close $summary
+
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner > $report_dir/skew_$corner.txt
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 -format full_clock_expanded > $report_dir/setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {fanout cap slew} \
+    -digits 1 -format full_clock_expanded > $report_dir/hold_$corner.txt
+}
