@@ -326,15 +326,18 @@ set summary [open $report_dir/summary.txt w]
 puts $summary "before repair, placement parasitics (ps)"
 report_corner_slack $summary
 
-# Setup first, then hold at both corners, with a margin for the change from
-# estimated to extracted parasitics.
+# Setup first, then hold at both corners. The hold margin covers the loss
+# from placement to global-route parasitics, 8.5 ps at the worst endpoint at
+# FF in the second pass (+7.5 to -1.0 ps).
 set start [clock milliseconds]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 stage_time cts "setup repair" $start
 
 set start [clock milliseconds]
 set hold_margin 10
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 stage_time cts "hold repair" $start
 
 set start [clock milliseconds]

@@ -287,7 +287,9 @@ set start [clock milliseconds]
 clear_changed_nets
 set hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 stage_time eco "repair_timing" $start
 
 # Only new and changed cells are legalized; the rest stay where they are

@@ -13,15 +13,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid. The M8 and M9 mesh carries the supply from the bumps
-# at a 50-um pitch, so each M9 pair repeats every 25 um.
+# at a 50-um pitch. Most of the static drop was in M9 and M8 between the
+# bumps, so both carry 2-um straps (the kit's widest) at 12.5 and 10.8 um,
+# four and two pairs to a bump pitch, with the wide-metal spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 6.0
 
 # V6 and V8 cuts at the kit's default pitch break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -46,10 +46,11 @@ scan_stitch_chains
 stage_time "scan stitching" $start
 write_db $out_dir/global.odb
 
-# electrical repair and setup repair at the slow corner
+# Electrical repair and setup repair at the slow corner. Slews get a 20%
+# margin, so that scan-in and output nets stay within the limit once routed.
 set start [clock milliseconds]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 stage_time "repair_design" $start
 
 set start [clock milliseconds]

@@ -46,11 +46,18 @@ report_corner_slack $summary
 # router's incremental mode stopped during repair_timing on this design
 # (GRT-0228, an edge usage of 65535 against a limit of 3300), and a whole
 # global route takes under half a minute.
+# The hold margin covers the loss from global-route estimates to sign-off,
+# 13.4 ps at the worst endpoint at FF in the second pass (+15.3 to +1.9 ps);
+# the ECO stage repairs what is left on the extracted parasitics. Slews get
+# a 20% margin, since the long nets that miss at SS after extraction were
+# within the limit on the estimates.
 set start [clock milliseconds]
-set hold_margin 20
-repair_design
+set hold_margin 10
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_connect

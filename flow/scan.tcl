@@ -73,9 +73,11 @@ proc scan_clock_root {net} {
 # the clk flops in bands of equal count from south to north. Each runs east
 # along the lower half of its band and back west along the upper half, so
 # that it starts and ends near its ports on the west edge. Chain 15 takes the
-# hclk flops the same way in one band. Within each half, the flops of one
-# clock-gate branch follow each other, so that a chain steps between branches,
-# whose clock arrivals differ most, only a few times.
+# hclk flops the same way in one band. Each half is walked in windows of
+# placement order along x, so that no scan-in net spans more than about two
+# windows, and inside a window the flops of one clock-gate branch follow each
+# other, starting with the branch that the window before ended on, so that
+# launch and capture share a branch wherever the order allows.
 proc scan_stitch_chains {} {
   global scan_chain_count scan_hclk_chain
   set block [ord::get_db_block]
@@ -142,32 +144,47 @@ proc scan_stitch_chains {} {
 }
 
 # Order one band: east along its lower half, back west along its upper half.
-# In each half the branches (flops on one clock net before the tree) come in
-# the order of their mean x, and each branch's flops in order of x.
 proc scan_band_order {members} {
   set half [expr {[llength $members] / 2}]
-  set lower [scan_branch_order [lrange $members 0 [expr {$half - 1}]] -increasing]
-  set upper [scan_branch_order [lrange $members $half end] -decreasing]
+  set lower [scan_window_order [lrange $members 0 [expr {$half - 1}]] -increasing]
+  set upper [scan_window_order [lrange $members $half end] -decreasing]
   return [concat $lower $upper]
 }
 
-proc scan_branch_order {members direction} {
-  set branches [dict create]
-  foreach member $members {
-    dict lappend branches [lindex $member 3] $member
-  }
-  set keyed {}
-  dict for {net list} $branches {
-    set sum 0
-    foreach member $list {
-      incr sum [lindex $member 1]
-    }
-    lappend keyed [list [expr {double($sum) / [llength $list]}] $list]
-  }
+# One half band in windows of scan_window um along x. In each window the
+# branches come in turn, the last one of the window before first and the
+# rest by their first flop, and each branch's flops in order of x.
+set scan_window 10.0
+
+proc scan_window_order {members direction} {
+  global scan_window
+  set window_dbu [expr {int($scan_window * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set order {}
-  foreach branch [lsort -real $direction -index 0 $keyed] {
-    foreach member [lsort -integer $direction -index 1 [lindex $branch 1]] {
-      lappend order [lindex $member 0]
+  set last_branch ""
+  set window_members {}
+  set window_index ""
+  foreach member [concat [lsort -integer $direction -index 1 $members] [list {}]] {
+    set index [expr {$member eq "" ? "end" : [lindex $member 1] / $window_dbu}]
+    if {$index ne $window_index && [llength $window_members]} {
+      set branches [dict create]
+      foreach entry $window_members {
+        dict lappend branches [lindex $entry 3] $entry
+      }
+      set names [dict keys $branches]
+      if {[dict exists $branches $last_branch]} {
+        set names [concat [list $last_branch] [lsearch -all -inline -not -exact $names $last_branch]]
+      }
+      foreach name $names {
+        foreach entry [dict get $branches $name] {
+          lappend order [lindex $entry 0]
+        }
+        set last_branch $name
+      }
+      set window_members {}
+    }
+    set window_index $index
+    if {$member ne ""} {
+      lappend window_members $member
     }
   }
   return $order

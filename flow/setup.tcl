@@ -57,6 +57,11 @@ foreach pattern {DFF* SDF* DHL* DLL* ICG* BUF* HB* CKINV* TIE* TAP* FILL* DECAP*
   lappend dont_use ${pattern}_ASAP7_75t_SL
 }
 
+# Hold repair alone may use the kit's delay cells, which the *xp* pattern
+# bars. At FF an HB4xp67 gives about 34 ps against 13 ps for a BUFx2, in 1.4
+# times the area, so a hold miss takes one cell where it took two or three.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # synthesis
 set clock_period 943
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
