@@ -83,7 +83,10 @@ foreach inst [$block getInsts] {
 # Clock trees on LVT buffers, like the flops. The wires are estimated as M5
 # (set_parasitic_models), as they will be routed on M4 to M7. The tree's own
 # rule is left off, because repair_timing stops on it (ODB-0445); the trunk
-# gets a rule of its own below.
+# gets a rule of its own below. The tree builder's dummy loads (903 cells on
+# light leaf nets, there to even out the leaf buffers' load) are left out: a
+# trial on the same placement without them had 2.6 ps less spread at FF and
+# 218 fewer hold cells.
 set start [clock milliseconds]
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 clock_tree_synthesis \
@@ -91,7 +94,8 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  -dont_use_dummy_load
 report_cts -out_file $report_dir/cts.txt
 detailed_placement
 stage_time cts "clock tree synthesis" $start
