@@ -14,20 +14,20 @@ final: $(FINAL)
 eco: $(ECO)
 
 # Each stage starts from the database of the stage before it.
-$(CTS): $(PLACE) flow/cts.tcl $(BACKEND_TCL)
+$(CTS): $(PLACE) $(call stamp,$(CTS),flow/cts.tcl flow/scan.tcl $(BACKEND_TCL))
 	mkdir -p $(@D)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/cts.time $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null
 	@cat $(@D)/cts.time
 	@cat $(@D)/reports/summary.txt
 
 # Detailed routing takes about an hour on 8 threads.
-$(ROUTE): $(CTS) flow/route.tcl $(BACKEND_TCL)
+$(ROUTE): $(CTS) $(call stamp,$(ROUTE),flow/route.tcl $(BACKEND_TCL))
 	mkdir -p $(BUILD)/route $(@D)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(BUILD)/route/route.time $(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
 	@cat $(BUILD)/route/route.time
 	@cat $(BUILD)/route/reports/summary.txt
 
-$(FINAL): $(ROUTE) flow/final.tcl flow/gds_image.py $(BACKEND_TCL)
+$(FINAL): $(ROUTE) $(call stamp,$(FINAL),flow/final.tcl flow/gds_image.py $(BACKEND_TCL))
 	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/final.time $(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
 	@cat $(@D)/final.time
 	@cat $(@D)/reports/summary.txt
@@ -35,7 +35,7 @@ $(FINAL): $(ROUTE) flow/final.tcl flow/gds_image.py $(BACKEND_TCL)
 # The ECO repairs the routed database and reads the final stage's
 # extraction; its GDS, netlist and extraction go to the eco folder, and the
 # typical corner is reported in a session of its own.
-$(ECO): $(FINAL) flow/eco.tcl flow/report_typical.tcl $(BACKEND_TCL)
+$(ECO): $(FINAL) $(call stamp,$(ECO),flow/eco.tcl flow/report_typical.tcl $(BACKEND_TCL))
 	mkdir -p $(@D)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/eco.time $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	BUILD_DIR=$(BUILD) STAGE=eco $(TIME) -o $(@D)/typical.time $(OPENROAD) -log $(@D)/typical.log flow/report_typical.tcl > /dev/null

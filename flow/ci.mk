@@ -2,6 +2,12 @@
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The own checks of the routed design read the netlist, database and
+# extraction beside the database that the sign-off configuration names
+# (build/final, later build/eco). They build nothing, as sign-off doesn't.
+SIGNED_DB := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["odb"])' $(SIGNOFF_CONFIG))
+SIGNED := $(patsubst %/,%,$(dir $(SIGNED_DB)))
+
 .PHONY: ci ci-function ci-layout scan-check test signoff bound vt
 
 # The README's test command. The function checks and the placed flow run side by side.
@@ -26,10 +32,11 @@ scan-check: $(PLACE)
 # the project's own checks. Each runs whatever the others give; the target
 # fails if any of them fails.
 OWN_CHECKS := scan-sim reset-sim bound bound-netlist vt-final port-regs
+SIGNOFF_ARGS ?=
 
-signoff: $(FINAL)
+signoff: $(SIGNED)/$(DESIGN).odb signoff/power_sources.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -43,24 +50,23 @@ vt: $(PLACE)
 	@grep "^check:" $(BUILD)/place/vt_shares.log
 
 # Utilization over the core rows and clock arrival at the port registers of
-# the routed design. CHECK_DB and CHECK_SPEF name another database, such as
-# the ECO one.
+# the routed design. CHECK_DB and CHECK_SPEF name another database.
 .PHONY: port-regs
-port-regs: CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
-port-regs: CHECK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
-port-regs: $(FINAL)
+port-regs: CHECK_DB ?= $(SIGNED)/$(DESIGN).odb
+port-regs: CHECK_SPEF ?= $(SIGNED)/$(DESIGN).spef
+port-regs:
 	mkdir -p $(BUILD)/port_regs
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -log $(BUILD)/port_regs/run.log scripts/port_registers.tcl > /dev/null; \
 	  status=$$?; grep -h "^utilization:\|^report:\|^check:" $(BUILD)/port_regs/run.log; exit $$status
 
 # Threshold-voltage shares of the routed design
 .PHONY: vt-final
-vt-final: $(FINAL)
-	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -log $(BUILD)/final/vt_shares.log scripts/vt_shares.tcl > /dev/null; \
-	  status=$$?; grep "^check:" $(BUILD)/final/vt_shares.log; exit $$status
+vt-final:
+	VT_DB=$(SIGNED)/$(DESIGN).odb $(OPENROAD) -log $(SIGNED)/vt_shares.log scripts/vt_shares.tcl > /dev/null; \
+	  status=$$?; grep "^check:" $(SIGNED)/vt_shares.log; exit $$status
 
-# The final netlist, for the simulations below; NETLIST names another.
-NETLIST ?= $(BUILD)/final/$(DESIGN).v
+# The signed netlist, for the simulations below; NETLIST names another.
+NETLIST ?= $(SIGNED)/$(DESIGN).v
 
 .PHONY: scan-sim reset-sim bound-netlist
 
