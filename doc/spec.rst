@@ -366,6 +366,23 @@ surface are clocked while a search runs, each fine lane while the fine source
 feeds it, and the cost unit also while a result waits. In reset every
 enable is forced on, and with ``scan_en`` high every gate passes the clock.
 
+Size
+----
+
+The statement of work puts the block at about 50,000 placed cells, which
+was an estimate. The corrected planned size is about 85,000 synthesized
+cells at five lanes. Five is the smallest accepted lane count, and at five
+lanes synthesis of the frozen RTL gives 84,939 standard cells besides the
+seven SRAM macros (``flow/synth.tcl`` at commit 1253309, the figure
+``synth_cells`` of the second full pass's sign-off run). That is 34,939
+cells more than the estimate, 1.70 times it.
+
+The lane study (``runs/synth_lanes.rst``) synthesized every accepted lane
+count. On the RTL of commit 5fc9edc it gave 84,968 cells at five lanes and
+92,078 at six, so each lane adds about 7,100 cells, and no accepted count
+comes nearer 50,000 than five. The design is neither padded nor cut to
+approach either figure, and every cell serves the function.
+
 Floorplan
 ---------
 

@@ -1,0 +1,619 @@
+FRAGARIA-MMVD integration notes
+===============================
+
+FRAGARIA-MMVD is delivered as one flat hard macro on ASAP7, a 4:1 rectangle
+of 415.800 x 103.950 um that sits between the reference cache on its north
+side and mode decision on its south side. It holds seven SRAM macros along
+its south edge, runs its compute logic on ``clk`` at 1.06 GHz and its
+AHB-Lite registers on ``hclk`` at 400 MHz, and has full scan in 16 chains.
+The ports and registers are specified in the interface document, and the
+function, clocking and floorplan in the specification.
+
+The block is not yet signed off. Its static IR drop and 17 slews at SS are
+open (see Known limits). The figures below that depend on the layout come
+from the second full pass, the routed block in ``build/final`` of commit
+1253309 (``runs/backend_second.rst``) and its whole sign-off run. They are
+kept in tables, each of which names that run, and will be replaced by those
+of the closed run.
+
+.. image:: ../runs/images/block.png
+   :width: 100%
+
+The picture is the routed block of the second full pass, made by ``make
+block-image`` (``flow/block_image.py``). Cells are coloured by the unit in
+their instance name. The logic that synthesis named after no unit takes the
+unit of the registers that it feeds. The supply mesh is left out.
+
+Outline
+-------
+
+=========================  ===================================================
+item                       second full pass, 1253309
+=========================  ===================================================
+die                        415.800 x 103.950 um (43,222.4 um2)
+core                       1.080 um inside the die on every side, 377 rows
+standard cells             98,841 routed, 55.3% of the core with the macros
+SRAM macros                seven, flush with the south core edge
+=========================  ===================================================
+
+The chip places the macro in R0, with its north edge facing the reference
+cache. The SRAM instances, their positions and orientations are:
+
+==============  ===============  ======  ===================  ==================
+instance        macro            orient  x (um)               y (um)
+==============  ===============  ======  ===================  ==================
+``u_dec_l0``    fakeram7_64x256  MY      45.084 to 78.334     1.104 to 47.904
+``u_dec_l1``    fakeram7_64x256  R0      102.043 to 135.293   1.104 to 47.904
+``u_win_l0_a``  fakeram_256x128  MY      135.293 to 152.013   1.104 to 85.104
+``u_win_l0_b``  fakeram_256x128  R0      172.478 to 189.198   1.104 to 85.104
+``u_orig``      fakeram7_64x256  R0      269.259 to 302.509   1.104 to 47.904
+``u_win_l1_a``  fakeram_256x128  MY      360.815 to 377.535   1.104 to 85.104
+``u_win_l1_b``  fakeram_256x128  R0      398.000 to 414.720   1.104 to 85.104
+==============  ===============  ======  ===================  ==================
+
+Each instance is the ``u_macro`` inside the wrapper named in the table (for
+example ``u_win_l0_a.u_macro``).
+
+Pins
+----
+
+Every signal pin is on the west, north or south edge, and none is on the
+east edge. West pins are on M4 at a pitch of 0.096 um. North and south pins
+are on M5 at the same pitch, and in the spans of the window, original and
+result links further pins stand on M7 at a pitch of 0.128 um over the same
+stretch, so a partner must reach both layers there. The pin shapes are
+0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7,
+and no pin lies within 2 um of a corner.
+
+The pin placer put each bit near the cells that it connects to, so no bus
+is in bit order along its edge, and AHB-Lite, clock, reset and scan pins are
+interleaved on the west edge. The table gives each port's span along its
+edge, measured from the die's south-west corner (y on the west edge, x on
+the others), in the order in which the spans start. Each bit's position is
+in the LEF abstract.
+
+.. list-table:: Pins, second full pass (1253309)
+   :header-rows: 1
+   :widths: 30 10 16 14 14 16
+
+   * - port
+     - edge
+     - layer
+     - from (um)
+     - to (um)
+     - pins
+   * - ``scan_out[15:0]``
+     - west
+     - M4
+     - 68.844
+     - 70.764
+     - 16
+   * - ``hwdata[31:0]``
+     - west
+     - M4
+     - 86.988
+     - 101.868
+     - 32
+   * - ``test_mode``
+     - west
+     - M4
+     - 88.044
+     -
+     - 1
+   * - ``hreadyout``
+     - west
+     - M4
+     - 88.140
+     -
+     - 1
+   * - ``rst_n``
+     - west
+     - M4
+     - 88.332
+     -
+     - 1
+   * - ``hresetn``
+     - west
+     - M4
+     - 88.428
+     -
+     - 1
+   * - ``hresp``
+     - west
+     - M4
+     - 88.620
+     -
+     - 1
+   * - ``htrans[1:0]``
+     - west
+     - M4
+     - 89.004
+     - 101.196
+     - 2
+   * - ``hsel``
+     - west
+     - M4
+     - 89.100
+     -
+     - 1
+   * - ``hready``
+     - west
+     - M4
+     - 89.388
+     -
+     - 1
+   * - ``hrdata[31:0]``
+     - west
+     - M4
+     - 89.580
+     - 101.772
+     - 32
+   * - ``hwrite``
+     - west
+     - M4
+     - 89.676
+     -
+     - 1
+   * - ``haddr[11:0]``
+     - west
+     - M4
+     - 89.868
+     - 91.788
+     - 12
+   * - ``hsize[2:0]``
+     - west
+     - M4
+     - 89.964
+     - 90.540
+     - 3
+   * - ``scan_in[15:0]``
+     - west
+     - M4
+     - 97.356
+     - 100.812
+     - 16
+   * - ``clk``
+     - west
+     - M4
+     - 98.892
+     -
+     - 1
+   * - ``hclk``
+     - west
+     - M4
+     - 100.524
+     -
+     - 1
+   * - ``scan_en``
+     - west
+     - M4
+     - 101.388
+     -
+     - 1
+   * - ``command_data[127:0]``
+     - south
+     - M5
+     - 2.028
+     - 45.036
+     - 128
+   * - ``command_valid``
+     - south
+     - M5
+     - 42.252
+     -
+     - 1
+   * - ``command_ready``
+     - south
+     - M5
+     - 42.348
+     -
+     - 1
+   * - ``original_data[127:0]``
+     - south
+     - M5 (99), M7 (29)
+     - 247.596
+     - 262.928
+     - 128
+   * - ``result_data[63:0]``
+     - south
+     - M5 (55), M7 (9)
+     - 247.788
+     - 262.476
+     - 64
+   * - ``original_ready``
+     - south
+     - M5
+     - 250.764
+     -
+     - 1
+   * - ``result_valid``
+     - south
+     - M5
+     - 252.492
+     -
+     - 1
+   * - ``result_ready``
+     - south
+     - M5
+     - 254.316
+     -
+     - 1
+   * - ``original_valid``
+     - south
+     - M5
+     - 258.060
+     -
+     - 1
+   * - ``window_data[255:0]``
+     - north
+     - M5 (173), M7 (83)
+     - 247.568
+     - 264.108
+     - 256
+   * - ``window_ready``
+     - north
+     - M7
+     - 258.064
+     -
+     - 1
+   * - ``window_valid``
+     - north
+     - M7
+     - 258.192
+     -
+     - 1
+
+The window link is in the center zone of the north edge. The command link is
+at the west end of the south edge, and the original and result links share
+the span west of ``u_orig``. The pins are placed by the floorplan and
+placement stages, so they move only if those stages run again.
+
+Clocks
+------
+
+``clk`` (943 ps) and ``hclk`` (2.5 ns) are asynchronous to each other, and
+both enter on the west edge. In scan shift both come from the tester at 10
+ns. Each has a tree of its own from its pin. ``clk`` reaches the seven SRAM
+macros and 11,894 registers, most of them behind the eleven clock gates of
+the units and lanes, and ``hclk`` reaches 196 registers without gating. Only
+the configuration crossing passes data between the two (Specification,
+Clocks and resets).
+
+The insertion delay is the time from the clock pin to a register's clock
+pin. The mean over the registers is the figure that matters at the boundary,
+because the port budgets are counted from it (see Port budgets). The
+registers on port paths lie within 38.4 ps of the mean at every corner,
+against the 47.2 ps (5% of the period) that sign-off allows on ``clk``.
+
+.. list-table:: Insertion delay (ps), second full pass (1253309), functional mode
+   :header-rows: 1
+   :widths: 10 8 12 12 12 16 16 16
+
+   * - clock
+     - corner
+     - least
+     - mean
+     - greatest
+     - port registers
+     - SRAM clock pins
+     - early to late, 5% OCV
+   * - ``clk``
+     - SS
+     - 405.5
+     - 445.6
+     - 508.9
+     - 407.7 to 484.0
+     - 306.3 to 415.0
+     - 288.4 to 541.5
+   * - ``clk``
+     - TT
+     -
+     - 329.3
+     -
+     -
+     -
+     -
+   * - ``clk``
+     - FF
+     - 235.9
+     - 263.8
+     - 309.5
+     - 239.7 to 302.2
+     - 202.4 to 259.0
+     - 191.0 to 328.7
+   * - ``hclk``
+     - SS
+     - 86.3
+     - 87.7
+     - 89.5
+     - 86.3 to 89.5
+     -
+     - 79.0 to 97.1
+   * - ``hclk``
+     - TT
+     -
+     - 63.1
+     -
+     -
+     -
+     -
+   * - ``hclk``
+     - FF
+     - 48.3
+     - 49.2
+     - 50.5
+     - 48.3 to 50.5
+     -
+     - 44.6 to 54.4
+
+Least, mean and greatest are taken over the registers, each midway between
+its early and late arrival, from the final stage's summary
+(``build/final/reports/summary.txt``). The TT means are the sign-off run's
+figures ``clock_arrival_*_func_TT_ns``, the port registers come from ``make
+port-regs``, and the last column is the rising edge in
+``build/final/reports/latency_{slow,fast}.txt`` (earliest at the clock pin
+of ``u_orig``, latest at the register ``read_half``).
+
+Resets
+------
+
+Both resets are active low and enter on the west edge. Their minimum lengths
+and their effect when each is asserted alone are those of the specification
+(Specification, Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - reset
+     - timing
+     - minimum length
+     - asserted alone
+   * - ``rst_n``
+     - asserted asynchronously, released through a reset synchronizer in
+       each clock domain
+     - 4 ``clk`` cycles and 4 ``hclk`` cycles, both clocks running
+     - Drops every unit in flight, empties all buffers and clears both
+       configuration shadows. Every valid and ready output of the compute
+       links goes low as soon as ``rst_n`` falls. Up to three ``hclk``
+       cycles later the fabric side clears the bank valid bits and abandons
+       a pending commit, setting the aborted bit.
+   * - ``hresetn``
+     - synchronous to ``hclk`` (AHB convention), budgeted as AHB-Lite
+     - 4 ``hclk`` cycles, both clocks running
+     - Clears the bank valid bits, the pending commit and the counters. The
+       compute side keeps running on its shadows and takes no false request
+       at release. ``hreadyout`` is high in reset, and a transfer in the
+       first cycle after release is taken.
+
+The compute links carry no first or last flag, so every sender and receiver
+on them must be reset by ``rst_n`` together with the engine. After either
+reset, software must commit both configuration banks again before it relies
+on them. With ``test_mode`` high both reset synchronizers are bypassed, and
+their outputs follow the reset pins.
+
+Port budgets
+------------
+
+Every budget is the part of the clock period that lies outside the block. It
+is counted from the mean clock arrival at the block's registers, not from
+the clock pin. The chip's tree must therefore deliver the partner's clock to
+its registers at our mean arrival (445.6 ps after our ``clk`` pin at SS, see
+Clocks). The partner's part of the path must then fit in the budget (its
+clock-to-output and wire for our inputs, its wire and setup time for our
+outputs), and the rest of the period is ours. Timing with the Liberty models
+checks this directly, and the figure is for planning the tree. The minimum
+delays are 0. An input may change at the clock edge, and the block holds it.
+An output may change right after the edge, so a partner's own hold time must
+be met by its wire and clock. The budgets are the specification's limits
+(``signoff/fragaria_mmvd.limits.toml``, ``[[timing.port]]``), written into
+``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 42 10 16 16 16
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - output load
+   * - ``window_valid``, ``window_data``, ``window_ready``
+     - ``clk``
+     - 380
+     - 380
+     - 5 fF
+   * - ``command_valid``, ``command_data``, ``command_ready``,
+       ``original_valid``, ``original_data``, ``original_ready``,
+       ``result_valid``, ``result_data``, ``result_ready``
+     - ``clk``
+     - 425
+     - 425
+     - 5 fF
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hresetn``, ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - 1,350
+     - 1,350
+     - 10 fF
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 377.2 (40%)
+     - 377.2 (40%)
+     - 5 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 1,000 (40%)
+     - 1,000 (40%)
+     - 5 fF
+   * - ``rst_n``
+     - ``clk``
+     - 0, its paths bounded to 943
+     -
+     -
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+     -
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R``. ``rst_n`` is
+asynchronous, so its path is bounded to one ``clk`` period and has no hold
+check. In the shift mode every port has 40% of the 10-ns period (4 ns) on
+the clock of its chain or link, counted the same way, with ``test_mode`` and
+``rst_n`` held at 1.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
+its M9 straps. There are 17 straps of each net, 1.6 um wide, running north to
+south over the whole core height (y from 1.071 to 102.879 um). The ``VDD``
+straps are centred at x = 10.28 um and every 25 um after it, the ``VSS``
+straps at x = 7.08 um and every 25 um after it. Below them five 1.6-um M8
+straps of each net run east to west at a 21.6-um pitch, and then come the
+0.544-um M7 straps, the M5 and M6 straps that also reach the SRAMs' M4 pins,
+and the M1 and M2 rails (``flow/pdn.tcl``).
+
+The drop analysis assumes that the chip's bumps land on the M9 straps at the
+chip's bump pitch of 50 um. It feeds each rail at these points, on every
+second strap of the rail, half a pitch in from the strap's south end and
+then every 50 um (``scripts/power_sources.tcl`` writes them into
+``signoff/power_sources.toml``):
+
+====  ===========================================  ================  ======
+rail  strap centres, x (um)                        y (um)            points
+====  ===========================================  ================  ======
+VDD   10.28, 60.28, and every 50 um to 410.28      26.071, 76.071    18
+VSS   7.08, 57.08, and every 50 um to 407.08       26.071, 76.071    18
+====  ===========================================  ================  ======
+
+The analysis is static, at TT (0.7 V), with the activity of the bench's
+workload in the functional mode and ideal supplies at the feed points. The
+SRAMs draw what their typical Liberty gives plus the specification's 1.5 mW
+per 256x128 macro and 1.0 mW per 64x256 macro
+(``signoff/fragaria_mmvd.limits.toml``, ``[power]``).
+
+.. list-table:: Static drop, second full pass (1253309), whole sign-off run
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - value
+     - note
+   * - block power, TT, workload
+     - 79.4 mW
+     - 1.0 mW of it leakage
+   * - SRAM power in the analysis
+     - 30.1 mW
+     - about 3.0 mW each from Liberty, plus the specification's figures,
+       which alone come to 9.0 mW
+   * - drop on ``VDD``
+     - 29.2 mV, 4.17%
+     - at ``clkbuf_1_0__f_clk`` (191.754, 68.310), limit 3%
+   * - drop on ``VSS``
+     - 25.4 mV, 3.63%
+     - at a ``g_lane[4]`` clock buffer (274.536, 78.840), limit 3%
+
+The 3% per rail is the block's share of the chip's budget. The drop in the
+chip's grid and package up to the bumps adds to it and must be budgeted at
+the chip level. A chip that feeds the straps at fewer points, or through a
+grid of its own rather than bumps on the straps, will see a larger drop in
+the block than this analysis.
+
+Keep-outs and halos
+-------------------
+
+No standard cell lies within 1.08 um of the die edge, where the core starts.
+Each SRAM macro has a 2-um halo in which no row and no cell is placed
+(``flow/setup.tcl``, ``macro_halo``, used by ``flow/floorplan.tcl`` for the
+taps and rows and by ``flow/pdn.tcl`` for the macro grid). Signals route on
+M2 to M7, clocks on M4 to M7, and M8 and M9 carry only the supply. The
+block uses every metal layer from M1 to M9, so chip routing must not cross
+it, and only the supply connects from above.
+
+Scan and test
+-------------
+
+The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, with
+12,086 scan flops in all. Chains 0 to 14 hold the ``clk`` flops, 792 or 793
+each, and chain 15 the 194 ``hclk`` flops, so no chain mixes clocks and none
+needs a lockup latch (``flow/scan.tcl``, ``make scan-sim`` on the routed
+netlist of the second full pass). The four flops of the reset synchronizers
+have asynchronous resets and no scan twin, and stay out of the chains. The
+chains are stitched by placement, so the order of flops in a chain changes
+with each layout. A test program must take it from the delivered netlist, by
+tracing from ``scan_in[n]`` through the ``SI`` pins as ``make scan-sim``
+does.
+
+=============  ==========  =====  ================================================
+port           functional  shift  effect
+=============  ==========  =====  ================================================
+``scan_en``    0           1      selects ``SI`` on every scan flop and opens every
+                                  clock gate
+``test_mode``  0           1      bypasses both reset synchronizers
+=============  ==========  =====  ================================================
+
+The tester holds ``rst_n`` high through shift. The shift mode
+(``constraints/shift.sdc``) runs both clocks at 100 MHz and gives every port
+4 ns. It holds ``test_mode`` and ``rst_n`` at 1 by case analysis but leaves
+``scan_en`` free, because OpenSTA passes no clock through a clock gate whose
+SE pin is held at 1. Capture is not timed as a mode of its own.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``, and the
+abstract, Liberty and constraints are committed under ``views/``. Netlists,
+parasitics and the GDS are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - use
+   * - ``views/fragaria_mmvd.lef``
+     - Abstract for placement and chip routing. It is read after the kit's
+       technology LEF and gives the outline, every pin with its layer and
+       position, and the M9 straps as ``VDD`` and ``VSS`` pins.
+   * - ``views/fragaria_mmvd_ss.lib``, ``views/fragaria_mmvd_tt.lib``,
+       ``views/fragaria_mmvd_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), written from the routed block, so their arcs run from
+       the ``clk`` and ``hclk`` pins with the trees inside. The SRAMs inside
+       them rest on typical views.
+   * - ``views/fragaria_mmvd_func.sdc``, ``views/fragaria_mmvd_shift.sdc``
+     - The block's constraints in each mode, for timing the block on its
+       own with its netlist and parasitics, and as the record of the port
+       budgets above.
+   * - Verilog netlist, with and without supply pins (``build/views/``)
+     - The version without supply pins is for simulation and timing, the
+       one with ``VDD`` and ``VSS`` on every cell for the chip's
+       connectivity check.
+   * - SPEF, one for each corner (``build/views/``)
+     - With the netlist, for timing the block flat at chip level. ASAP7 has
+       one set of extraction rules, which every corner uses.
+   * - GDS (``build/final/fragaria_mmvd.gds``)
+     - The layout. The SRAM macros have no layout in the kit and stay empty
+       cells, which the chip's merge must fill.
+
+Known limits
+------------
+
+The SRAM macros have only typical timing and power views. Their timing is
+derated by 10% at every corner, and every figure that rests on them (the
+timing of their paths, the block power and the drop) is an estimate.
+
+The block is not signed off. The static drop is over the 3% limit on both
+rails, and 17 pins at SS are over the 320-ps slew limit. The flow's ECO
+stage cleared the slews on the first pass's block in a trial, but it has not
+run on this block, and the leakage-recovery ECO has not run either
+(``signoff/pending``).
+
+The bench has known gaps (README, Status). Four mutants survive
+it. It runs only the five-lane build, which is the delivered one, and never
+drives ``test_mode``. Its cases give both bases of a unit the same bilateral
+surface. The reset run ``reset_links`` stalls with seed 9, which is not one
+of the bench's seeds. The AHB-Lite slave takes word transfers only
+(Interface, AHB-Lite behaviour).
