@@ -1,0 +1,163 @@
+Hand-off views: trial on the routed block of record
+===================================================
+
+``make views`` builds the hand-off views from a routed stage, by default the
+leakage-recovery ECO's folder (``VIEWS_FROM``, ``build/leakage``), which does
+not exist yet. This trial built them from the block of record in
+``build/final`` (second full pass, ``backend_second.rst``) into
+``build/views_dev`` and checked them with ``make views-check``. The release
+views come later from the recovered database, so no file under ``views/``
+was written.
+
+The Makefile does not include ``flow/views.mk`` yet, so the trial read it
+through a small makefile that sets the Makefile's ``DESIGN``, ``BUILD``,
+``TIME`` and ``SETUP`` and includes it. ``VIEWS_FROM`` named a folder of
+links to the final stage's database, extraction and GDS, so that make could
+not touch the stage itself::
+
+   make -f views_test.mk views views-check views-check-faults \
+     VIEWS_FROM=build/views_dev/source VIEWS=build/views_dev
+
+Every OpenROAD step ran alone on 2 threads.
+
+What the views are
+------------------
+
+The GDS is a copy of the stage's stream. The LEF comes from
+``write_abstract_lef -bloat_occupied_layers``, which writes one obstruction
+over the block on each layer in use (M1 to M9 and the threshold-voltage
+layers). It already gives ``VDD`` and ``VSS`` as the 17 M9 straps each,
+because the grid made them block pins, so no step adds them. The netlists
+come from ``write_verilog``, with and without ``-include_pwr_gnd``.
+
+Each Liberty model is written by ``write_timing_model`` in a session with
+only its own corner's Liberty, the functional SDC and the stage's
+extraction. The SDC is ``constraints/func.sdc`` with its one
+``set_driving_cell`` line removed by a filter in the make rule, since the
+model's setup and hold arcs would otherwise hold the driver's delay. The
+tool writes the block's supply ports as plain inputs and leaves the cell
+area without its semicolon. A scripted step turns the two ports into
+``pg_pin`` groups on a ``voltage_map`` at the corner's voltage and adds
+the semicolon.
+
+The kit's extraction rules have one corner, which the flow and sign-off read
+at every corner. The stage's SPEF is copied as the SS view, and the TT and FF
+views are hard links to it. The SDC views are copies of
+``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+The check
+---------
+
+``scripts/check_views.tcl`` (OpenSTA) reads the LEF with a reader that
+fails on any statement it does not know. It holds the LEF's signal pins to
+the netlist's 708 port bits and their directions, each pin to its edge
+in the specification's floorplan (window link north, command, original and
+result links south, the rest west) and to that edge's layers (M4 west, M5 or
+M7 north and south). It also requires the supply pins on M9 alone and
+obstructions over at least 99% of the block on M1 to M7. It then builds a
+top level with one instance of the macro, reads the SS model and times it
+with ``func.sdc`` up to its clock crossings, which name pins inside the
+block. Each port's worst setup and hold slack is compared with the block's
+own, which ``flow/views_ports.tcl`` writes from the routed database at SS
+with the full ``func.sdc`` and the extraction
+(``block_ports_ss.txt``).
+
+The block's budgets count from the clock arrival at the register that
+``at_mean_arrival`` picks (472.3 ps late and 410.2 ps early for clk at SS).
+At the top level each budget is set against a virtual clock with that
+arrival as its source latency. The first two tries of the top level missed
+in two ways:
+
+- With ideal clocks, OpenSTA took the macro's own clock tree path off the
+  capture edge ("macro clock tree delay -283.0"), and the clock-to-output
+  delay of ``result_valid`` came out at 359.3 ps against about 800 ps in
+  the model's table. The model's arcs already count from the clk pin, so
+  the top level now propagates its clocks.
+- The block takes the reference register's late arrival for an output's
+  setup, while a virtual capture clock takes its early latency. The outputs
+  now count from a second virtual clock with the two latencies swapped.
+
+Model minus block, in ps at SS (positive: the model is more optimistic)::
+
+   report: input hold     485 ports, model minus block    +7.7 to   +41.7 ps (mean  +31.6)
+   report: input setup    486 ports, model minus block    +5.5 to   +75.0 ps (mean  +28.4)
+   report: output hold    109 ports, model minus block    +3.2 to  +402.5 ps (mean +118.1)
+   report: output setup   109 ports, model minus block    +8.7 to   +14.4 ps (mean  +10.2)
+   check: model_timing pass, 0 port checks beyond 94.3 ps
+
+=============  ==========================  ==========================  ===================
+group          ideal clocks                propagated clocks           outputs swapped
+=============  ==========================  ==========================  ===================
+input setup    -271.1 to +75.0 (-243.0)    +5.5 to +75.0 (+28.4)       unchanged
+input hold     +92.7 to +549.8 (+493.4)    +7.7 to +41.7 (+31.6)       unchanged
+output setup   +78.9 to +460.3 (+335.5)    -53.2 to -5.3 (-36.7)       +8.7 to +14.4 (+10.2)
+output hold    -350.4 to +311.8 (-154.2)   -54.4 to +387.7 (+71.1)     +3.2 to +402.5 (+118.1)
+=============  ==========================  ==========================  ===================
+
+The inputs stay some 28 ps optimistic because the model drops the block's
+5% derates on its own clock tree and paths. ``rst_n`` (+75.0 ps) is timed in
+the block by a ``set_max_delay -ignore_clock_latency``, which the model can
+only hold as a setup arc. Setup at every port and hold at the inputs are held
+to 10% of the clk period (94.3 ps). Hold at the outputs is reported and not
+judged, because the model has late clock-to-output arcs only. Its output
+hold is optimistic by up to 402.5 ps (``hrdata[0]``), so the model must
+not be used for hold at the outputs.
+
+The check fails on each of three broken views that
+``make views-check-faults`` makes, at the check named for it::
+
+   moved_pin: check: lef_edges FAIL, 1 pins off their planned edge or layer {window_valid: M7 south, planned north on M5 M7}
+   missing_pin: check: lef_pins FAIL, 707 signal pins for 708 ports; missing 1 hresp, extra 0
+   fast_model: check: model_timing FAIL, 410 port checks beyond 94.3 ps
+
+Run times and files
+-------------------
+
+Times are from ``/usr/bin/time`` in ``build/views_dev``. The whole
+``make views`` took 322 s from empty; the three models were built again
+after the semicolon step.
+
+====================  =========  =======  ==============================================
+step                  time (s)   memory   in the step
+====================  =========  =======  ==============================================
+abstract, netlists    12.9       1.0 GB   abstract 7 s, netlists 3 s
+SS model              48.1       1.8 GB   constraints and extraction 30 s, model 11 s
+TT model              50.5       1.8 GB   constraints and extraction 31 s, model 12 s
+FF model              49.6       1.8 GB   constraints and extraction 30 s, model 12 s
+block port slack      161.0      1.9 GB   constraints and extraction 28 s, 706 ports 120 s
+check                 5.9        0.3 GB
+broken views          17.2                three checks
+====================  =========  =======  ==============================================
+
+=========================  ===========  ================================================================
+file                       bytes        SHA-256
+=========================  ===========  ================================================================
+fragaria_mmvd.gds          153,755,836  334666fcbd4910e5ccc20dc0392059c1a99a223bb0c262fdcf5f574c23a619d6
+fragaria_mmvd.lef          114,386      accdf7b7e1efe6d242bbc316f17aea94bbd669a943d9437be0855121fafe8c95
+fragaria_mmvd.v            35,469,071   634dc918afafbaba90194c136f2e27fdba5b7a34a6b31e0644b936f172ac82ee
+fragaria_mmvd_supply.v     52,805,849   958cbd24c21f451e01b198a2d2c49937f421d3be37fd80a8a43f7acc5376016b
+fragaria_mmvd_ss.lib       409,973      38a6fd78d27018ca73073c01240317ce7ae6ea68111c9c036e7b394de04bd006
+fragaria_mmvd_tt.lib       409,701      13d72063249f3b6bd069f76bc34c5f16f6cfe7e0d7f71512659f5d739ffc2de4
+fragaria_mmvd_ff.lib       409,402      cf728ee9499226ea0bce5cc3ad992affe841d6da842267222af55b226cf3232e
+fragaria_mmvd_ss.spef      149,064,902  f89b43f918be7645fdc213477d19d15865c6a4990a7a9bace164a780ad4ea8c2
+fragaria_mmvd_func.sdc     5,888        c10389b3ea5ae1931a91be33e4af115e64995f8e035b102a864b98422a4c7548
+fragaria_mmvd_shift.sdc    4,675        9327155c06e109d32826c0c4c1f9e985aa81e0a2c8e3914098ad527ab6641eae
+=========================  ===========  ================================================================
+
+The TT and FF SPEF views are the SS one. The LEF, the SS model and both
+netlists came out byte for byte the same in a second session
+(``build/views_dev/repeat``).
+
+What was not done
+-----------------
+
+The views of the recovered block, and so the committed ``views/``, are not
+built, and the sign-off's ``rebuilt`` check has not run. Only the SS model
+was timed at a top level. There is no model of the shift mode, and scan at
+100 MHz is left to flat timing with the netlist. The SDC views source the
+sign-off command's ``/opt/signoff/sdc.tcl`` for their port budgets, so they
+cannot be read without it. The LEF obstructs M8 and M9 over the whole block
+besides the supply pins, and its obstructions end 0.96 um short of the east
+edge. The LEF has not been read into a parent floorplan or routed against.
+The SRAMs inside every model rest on typical views, so the models are
+estimates.
