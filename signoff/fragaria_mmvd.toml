@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/fragaria_mmvd.v"
-odb = "build/final/fragaria_mmvd.odb"
-gds = "build/final/fragaria_mmvd.gds"
+odb = "build/eco/fragaria_mmvd.odb"
+gds = "build/eco/fragaria_mmvd.gds"
 
 [[mode]]
 name = "func"
