@@ -340,12 +340,35 @@ set start [clock milliseconds]
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -verbose
 stage_time eco "incremental global route, end" $start
 
-# Detailed routing of the changed nets, with a report of the markers every five passes
+# Detailed routing of the changed nets, with a report of the markers every
+# five passes. The router can stop on a pin of an untouched cell that it
+# finds without an access point (DRT-1231, on an SE pin beside a new cell in
+# the third pass). That pin's net then loses its wires too, and routing
+# starts again, at most five times.
 set start [clock milliseconds]
-detailed_route \
-  -output_drc $report_dir/drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+set log_file [file join $out_dir eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    break
+  }
+  set pin ""
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin] && [file readable $log_file]} {
+    set channel [open $log_file]
+    foreach line [split [read $channel] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $channel
+  }
+  if {$pin eq "" || $attempt > 5} {
+    error "eco: detailed route stopped: $message"
+  }
+  set inst [$block findInst [file dirname $pin]]
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  puts $summary "detailed route stopped on $pin (DRT-1231), net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 stage_time eco "detailed route" $start
 
 # fill as in the route stage
