@@ -21,6 +21,9 @@ PLACE_CHECK := $(BUILD)/place/check.txt
 # rewritten only when one of them changes (flow/stamps.py).
 stamp = $(eval STAGES += --stage $(1) $(2))$(dir $(1)).$(notdir $(1)).inputs
 
+# FILE:KEY hashes only that key of a JSON file: synthesis reads the file list
+# of design.json, and a change to its bench settings must not rerun the flow.
+
 .PHONY: synth floorplan place clean-place clean-floorplan clean-synth
 
 synth: $(SYNTH)
@@ -28,7 +31,7 @@ floorplan: $(GRID)
 place: $(PLACE) $(PLACE_CHECK)
 
 # Each step logs to its folder and records its run time beside the log.
-$(SYNTH): $(call stamp,$(SYNTH),$(RTL) design.json flow/synth.tcl $(SETUP))
+$(SYNTH): $(call stamp,$(SYNTH),$(RTL) design.json:files flow/synth.tcl $(SETUP))
 	mkdir -p $(@D)
 	$(TIME) -o $(@D)/synth.time $(YOSYS) -q -c flow/synth.tcl -l $(@D)/synth.log
 	@cat $(@D)/synth.time

@@ -2,6 +2,7 @@
 """Content stamps of the flow's stages, kept by the Makefile."""
 import argparse
 import hashlib
+import json
 import os
 import sys
 
@@ -47,12 +48,23 @@ def write(path, text):
     os.replace(path + ".new", path)
 
 
+def digest(path):
+    """Hash of a file, or of some keys of a JSON file named as FILE:KEY,KEY
+    (synthesis reads only the file list of design.json, not its bench)."""
+    name, _, keys = path.partition(":")
+    with open(name, "rb") as handle:
+        content = handle.read()
+    if keys:
+        table = json.loads(content)
+        content = json.dumps({key: table[key] for key in keys.split(",")}, sort_keys=True).encode()
+    return hashlib.sha256(content).hexdigest()
+
+
 def update(output, inputs):
     """Rewrite the stamp of one stage when a hash of its inputs has changed."""
     lines = []
     for path in dict.fromkeys(inputs):
-        with open(path, "rb") as handle:
-            lines.append(f"{hashlib.sha256(handle.read()).hexdigest()}  {path}\n")
+        lines.append(f"{digest(path)}  {path}\n")
     text = "".join(lines)
 
     stamp = stamp_path(output)
@@ -108,8 +120,8 @@ def main():
     for output, *inputs in args.stage:
         try:
             update(output, inputs)
-        except OSError as error:
-            sys.exit(f"stamps: {output}: {error}")
+        except (OSError, KeyError, ValueError) as error:
+            sys.exit(f"stamps: {output}: {error!r}")
         if args.action == "adopt":
             adopt(output)
 
