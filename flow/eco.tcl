@@ -342,23 +342,20 @@ stage_time eco "incremental global route, end" $start
 
 # Detailed routing of the changed nets, with a report of the markers every
 # five passes. The router can stop on a pin of an untouched cell that it
-# finds without an access point (DRT-1231, on an SE pin beside a new cell in
-# the third pass). That pin's net then loses its wires too, and routing
-# starts again, at most five times.
+# finds without an access point (DRT-1231, on a scan-enable pin in the third
+# pass). The error names the pin only in the log, which is caught as it is
+# written. That pin's net then loses its wires too, and routing starts
+# again, at most five times.
 set start [clock milliseconds]
-set log_file [file join $out_dir eco.log]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set routing_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
   set pin ""
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin] && [file readable $log_file]} {
-    set channel [open $log_file]
-    foreach line [split [read $channel] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    close $channel
-  }
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log -> pin
   if {$pin eq "" || $attempt > 5} {
     error "eco: detailed route stopped: $message"
   }
