@@ -137,7 +137,19 @@ foreach pin_name [dict keys $endpoints] {
   if {[llength $path_ends]} {
     set path_end [lindex $path_ends 0]
     set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
-    set skew [format %.1f [expr {[$path_end clk_skew] * 1e12}]]
+    set start [[$path_end path] start_path]
+    if {$start ne "NULL" && ![[$start pin] is_top_level_port]} {
+      set launch [[sta::sta_to_db_pin [$start pin]] getInst]
+      set clock_iterm [$launch findITerm CLK]
+      if {$clock_iterm eq "NULL"} {
+        set clock_iterm [$launch findITerm clk]
+      }
+      if {$clock_iterm ne "NULL"} {
+        set vertex [lindex [[get_pins "[$launch getName]/[[$clock_iterm getMTerm] getName]"] vertices] 0]
+        set launch_arrival [[sta::vertex_worst_arrival_path $vertex min] arrival]
+        set skew [format %.1f [expr {([$path_end target_clk_delay] - $launch_arrival) * 1e12}]]
+      }
+    }
   }
   puts $detail "$pin_name $class $cells $slack $skew"
   dict lappend classes $class [list $cells $skew]
