@@ -56,8 +56,11 @@ proc slowest_clock_pin {} {
 set summary [open $report_dir/summary.txt w]
 puts $summary "before the ECO, extracted parasitics, functional mode (ps)"
 report_corner_slack $summary
+set electrical_misses 0
 foreach corner {slow fast} {
-  puts $summary "$corner: [slew_misses $corner $report_dir/electrical_${corner}_before.txt] electrical misses"
+  set misses [slew_misses $corner $report_dir/electrical_${corner}_before.txt]
+  incr electrical_misses $misses
+  puts $summary "$corner: $misses electrical misses"
 }
 puts $summary [slowest_clock_pin]
 
@@ -273,10 +276,62 @@ proc clear_changed_nets {} {
 }
 
 # Electrical repair on the extracted slews, with a margin for the change
-# from estimates to extraction on the nets that it buffers
+# from estimates to extraction on the nets that it buffers. It runs only
+# where a pin misses its limit: on the third pass none did, and the margin
+# alone moved a resized cell 19.7 um and left 11 shorts after routing.
 set start [clock milliseconds]
-repair_design -slew_margin 10
+if {$electrical_misses} {
+  repair_design -slew_margin 10
+}
 stage_time eco "repair_design" $start
+
+# Hold misses inside the margin are mended first by slower flavours of the
+# data cells on their paths (SLVT to LVT, LVT to RVT), which have the same
+# footprint and pins, so that no wire changes. A swap stays only if the
+# endpoint gains and the worst setup at SS stays at 10 ps or as it was, if
+# less. Returns the number of swaps.
+proc hold_swaps {margin} {
+  global cell_state
+  set db [ord::get_db]
+  set slow [sta::find_scene slow]
+  set swaps 0
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_full_name [$end pin]]
+    set slack [get_property $end slack]
+    foreach pin [[$end path] pins] {
+      if {$slack >= $margin} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
+        continue
+      }
+      set slower [$db findMaster ${base}[dict get {SL L L R} $flavour]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+      $inst swapMaster $slower
+      set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+      set gained [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to [$end pin]] 0] slack]
+      if {$gained <= $slack || $setup < min($setup_before, 10.0)} {
+        $inst swapMaster $master
+        continue
+      }
+      set slack $gained
+      lset cell_state([$inst getName]) 0 [$slower getName]
+      incr swaps
+    }
+  }
+  return $swaps
+}
 
 # repair_timing on a design that reads as routed starts a global route of
 # its own inside ours, so the changed nets lose their wires first. The hold
@@ -287,6 +342,7 @@ set start [clock milliseconds]
 clear_changed_nets
 set hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
+puts $summary "hold: [hold_swaps $hold_margin] cells swapped to a slower flavour"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
@@ -345,9 +401,10 @@ stage_time eco "incremental global route, end" $start
 # finds without an access point (DRT-1231, on a scan-enable pin in the third
 # pass). The error names the pin only in the log, which is caught as it is
 # written. That pin's net then loses its wires too, and routing starts
-# again, at most five times.
+# again, at most five times. Nothing is routed when no net changed.
 set start [clock milliseconds]
-for {set attempt 1} {1} {incr attempt} {
+close [open $report_dir/drc.rpt w]
+for {set attempt 1} {$changed_nets} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
   set routing_log [utl::teeStringEnd]
