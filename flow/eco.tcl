@@ -293,22 +293,35 @@ stage_time eco "repair_design" $start
 proc hold_swaps {margin} {
   global cell_state
   set db [ord::get_db]
+  set block [ord::get_db_block]
   set slow [sta::find_scene slow]
-  set swaps 0
-  set ends [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
-    -group_path_count 1000 -endpoint_path_count 1]
-  foreach end $ends {
-    set endpoint [get_full_name [$end pin]]
-    set slack [get_property $end slack]
+
+  # Endpoints and the cells on their paths, by name, since a swap rebuilds
+  # the timing graph under any path object
+  set targets {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
     foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+    lappend targets [get_full_name [$end pin]] [get_property $end slack] $cells
+  }
+
+  set swaps 0
+  foreach {endpoint slack cells} $targets {
+    set to [get_pins -quiet $endpoint]
+    if {![llength $to]} {
+      set to [get_ports $endpoint]
+    }
+    foreach name $cells {
       if {$slack >= $margin} {
         break
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
+      set inst [$block findInst $name]
       set master [$inst getMaster]
       if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
         continue
@@ -320,13 +333,13 @@ proc hold_swaps {margin} {
       set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
       $inst swapMaster $slower
       set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-      set gained [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to [$end pin]] 0] slack]
+      set gained [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $to] 0] slack]
       if {$gained <= $slack || $setup < min($setup_before, 10.0)} {
         $inst swapMaster $master
         continue
       }
       set slack $gained
-      lset cell_state([$inst getName]) 0 [$slower getName]
+      lset cell_state($name) 0 [$slower getName]
       incr swaps
     }
   }
