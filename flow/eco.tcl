@@ -355,7 +355,17 @@ set start [clock milliseconds]
 clear_changed_nets
 set hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
-puts $summary "hold: [hold_swaps $hold_margin] cells swapped to a slower flavour"
+set swaps [hold_swaps $hold_margin]
+puts $summary "hold: $swaps cells swapped to a slower flavour"
+
+# The resizer refuses to start after edits made outside it (EST-0104), so
+# the parasitics are set up again as above.
+if {$swaps} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final/$design.spef
+  }
+}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
