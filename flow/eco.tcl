@@ -286,15 +286,19 @@ if {$electrical_misses} {
 stage_time eco "repair_design" $start
 
 # Hold misses inside the margin are mended first by slower flavours of the
-# data cells on their paths (SLVT to LVT, LVT to RVT), which have the same
-# footprint and pins, so that no wire changes. A swap stays only if the
-# endpoint gains and the worst setup at SS stays at 10 ps or as it was, if
+# logic cells on their paths (SLVT to LVT, LVT to RVT), which have the same
+# footprint and pins, so that no wire changes. Flops are left alone: a
+# flop of another flavour loads its leaf clock net differently, which moved
+# the clock of its neighbours and took hold at FF from -3.3 to -16.8 ps in a
+# trial. A swap stays only if the endpoint gains, the total hold miss at FF
+# grows nowhere, and the worst setup at SS stays at 10 ps or as it was, if
 # less. Returns the number of swaps.
 proc hold_swaps {margin} {
   global cell_state
   set db [ord::get_db]
   set block [ord::get_db_block]
   set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
 
   # Endpoints and the cells on their paths, by name, since a swap rebuilds
   # the timing graph under any path object
@@ -323,7 +327,7 @@ proc hold_swaps {margin} {
       }
       set inst [$block findInst $name]
       set master [$inst getMaster]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
+      if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
         continue
       }
       set slower [$db findMaster ${base}[dict get {SL L L R} $flavour]]
@@ -331,10 +335,12 @@ proc hold_swaps {margin} {
         continue
       }
       set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+      set hold_before [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
       $inst swapMaster $slower
       set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+      set hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
       set gained [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $to] 0] slack]
-      if {$gained <= $slack || $setup < min($setup_before, 10.0)} {
+      if {$gained <= $slack || $hold < $hold_before || $setup < min($setup_before, 10.0)} {
         $inst swapMaster $master
         continue
       }
