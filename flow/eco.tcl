@@ -286,13 +286,13 @@ if {$electrical_misses} {
 stage_time eco "repair_design" $start
 
 # Hold misses inside the margin are mended first by slower flavours of the
-# logic cells on their paths (SLVT to LVT, LVT to RVT), which have the same
-# footprint and pins, so that no wire changes. Flops are left alone: a
-# flop of another flavour loads its leaf clock net differently, which moved
-# the clock of its neighbours and took hold at FF from -3.3 to -16.8 ps in a
-# trial. A swap stays only if the endpoint gains, the total hold miss at FF
-# grows nowhere, and the worst setup at SS stays at 10 ps or as it was, if
-# less. Returns the number of swaps.
+# cells on their paths, the launching flop included (SLVT to LVT, LVT to
+# RVT), which have the same footprint and pins, so that no wire changes. A
+# swap stays only if the endpoint gains, the total hold miss at FF does not
+# grow, and the worst setup at SS stays at 10 ps or as it was, if less. The
+# second check matters for flops: one of another flavour loads its leaf
+# clock net differently and moves its neighbours' clock, which took hold at
+# FF from -3.3 to -16.8 ps in a trial without it. Returns the number of swaps.
 proc hold_swaps {margin} {
   global cell_state
   set db [ord::get_db]
@@ -327,7 +327,7 @@ proc hold_swaps {margin} {
       }
       set inst [$block findInst $name]
       set master [$inst getMaster]
-      if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
         continue
       }
       set slower [$db findMaster ${base}[dict get {SL L L R} $flavour]]
