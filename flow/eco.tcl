@@ -361,17 +361,22 @@ set start [clock milliseconds]
 clear_changed_nets
 set hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# The swaps are made with the incremental global route closed: inside it,
+# the router takes a swapped cell's nets for changed and drops their wires,
+# which left nine cells' nets unrouted in a trial. The resizer then refuses
+# to start after edits made outside it (EST-0104), so the parasitics are set
+# up again as above.
+global_route -end_incremental
 set swaps [hold_swaps $hold_margin]
 puts $summary "hold: $swaps cells swapped to a slower flavour"
-
-# The resizer refuses to start after edits made outside it (EST-0104), so
-# the parasitics are set up again as above.
 if {$swaps} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final/$design.spef
   }
 }
+global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
