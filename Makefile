@@ -66,6 +66,7 @@ $(PLACE_CHECK): $(PLACE) $(call stamp,$(PLACE_CHECK),scripts/check_place.tcl flo
 
 include flow/backend.mk
 include flow/ci.mk
+include flow/leakage.mk
 include flow/views.mk
 include flow/image.mk
 

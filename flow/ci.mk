@@ -40,6 +40,12 @@ signoff: $(SIGNED)/$(DESIGN).odb signoff/power_sources.toml
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# The leakage-recovery ECO's own sign-off, on its database
+LEAKAGE_CONFIG := signoff/$(DESIGN)_leakage.toml
+.PHONY: signoff-leakage
+signoff-leakage: $(BUILD)/leakage/$(DESIGN).odb
+	signoff run $(LEAKAGE_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_leakage
+
 # Coarse-to-fine bound on the RTL (at most 9 cycles)
 bound:
 	sh tests/bound/run.sh
