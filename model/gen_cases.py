@@ -65,14 +65,16 @@ class Scene:
         if detail:
             self.details = [Texture(rng, (2.5,), (1.0,), 0.0, detail) for _ in range(2)]
 
-    def window(self, list_index, origin_x, origin_y):
+    def window(self, list_index, origin_x, origin_y, detail_origin=None):
+        """Samples from the given origin; the list's detail may be taken from another one."""
+        detail_x, detail_y = detail_origin or (origin_x, origin_y)
         rows = []
         for y in range(model.WINDOW):
             row = []
             for x in range(model.WINDOW):
                 value = self.texture.value(origin_x + x, origin_y + y)
                 if self.details:
-                    value += self.details[list_index].value(origin_x + x, origin_y + y)
+                    value += self.details[list_index].value(detail_x + x, detail_y + y)
                 row.append(clip(round(value)))
             rows.append(row)
         return rows
@@ -85,7 +87,7 @@ class Stripes:
         self.line = Texture(rng, (12.0, 5.0), (1.0, 0.5), 128.0, 70.0)
         self.axis = axis
 
-    def window(self, list_index, origin_x, origin_y):
+    def window(self, list_index, origin_x, origin_y, detail_origin=None):
         if self.axis == "y":
             line = [self.line.value(origin_y + y, 7.0) for y in range(model.WINDOW)]
             return [[clip(round(line[y]))] * model.WINDOW for y in range(model.WINDOW)]
@@ -97,7 +99,7 @@ class Flat:
     def __init__(self, level):
         self.level = level
 
-    def window(self, list_index, origin_x, origin_y):
+    def window(self, list_index, origin_x, origin_y, detail_origin=None):
         return [[self.level] * model.WINDOW for _ in range(model.WINDOW)]
 
 
@@ -109,11 +111,20 @@ def clip(value):
 
 @dataclass
 class BasePlan:
-    """Targets of one base: coarse and fine winner, fractions and bilateral offset."""
+    """Targets of one base: coarse and fine winner, fractions and bilateral offset.
+
+    center is where the bi-average of L0 and L1 lies, in samples from the scene block. It is
+    the bilateral offset of base 0 for both bases, so both bases predict the one original.
+    """
     coarse: int
     fine: int
     fractions: tuple
     bilateral: tuple = (0.0, 0.0)
+    center: tuple = None
+
+    def __post_init__(self):
+        if self.center is None:
+            self.center = self.bilateral
 
 
 @dataclass
@@ -131,23 +142,25 @@ class Unit:
     stall: bool = False
 
 
-def matched_plan(first, coarse, fine):
+def matched_plan(first, coarse, fine, bilateral):
     """Plan of base 1 whose quarter-sample phases equal those of base 0.
 
-    Its windows are then integer shifts of the same scene, so its prediction at its own
-    total offset equals the prediction of base 0, from which the original is made.
+    Its windows sample the same scene on the same phases, and its bi-average at its own total
+    offset is centred where that of base 0 is, which makes the original. Its own bilateral
+    offset moves L0 and L1 apart about that centre, so it has a bilateral surface of its own.
     """
     tx0, ty0 = model.total_offset(first.coarse, first.fine)
     tx1, ty1 = model.total_offset(coarse, fine)
     fx0, fy0, fx1, fy1 = first.fractions
     fractions = ((fx0 + tx0 - tx1) & 3, (fy0 + ty0 - ty1) & 3,
                  (fx1 - tx0 + tx1) & 3, (fy1 - ty0 + ty1) & 3)
-    return BasePlan(coarse, fine, fractions, first.bilateral)
+    return BasePlan(coarse, fine, fractions, bilateral, first.center)
 
 
-def unit_plans(targets, fractions, bilateral):
-    first = BasePlan(targets[0][0], targets[0][1], fractions, bilateral)
-    return [first, matched_plan(first, *targets[1])]
+def unit_plans(targets, fractions, bilaterals):
+    """Plans of both bases; bilaterals holds the bilateral offset of each base."""
+    first = BasePlan(targets[0][0], targets[0][1], fractions, bilaterals[0])
+    return [first, matched_plan(first, *targets[1], bilaterals[1])]
 
 
 def clear_winner(coarse, fine, margin=1.0):
@@ -169,16 +182,23 @@ def base_vector(rng, fraction):
 def base_windows(scene, plan):
     """L0 and L1 windows that predict the scene block at the plan's total offset.
 
-    L1 is displaced by twice the bilateral offset, so the bilateral minimum lies near it.
+    The smooth scene of L0 is displaced by the centre less the bilateral offset and that of
+    L1 by the centre plus it, so the bilateral minimum lies near the bilateral offset and the
+    bi-average near the centre. Each list's own detail stays where a bilateral offset equal
+    to the centre puts it, so bases of one centre keep one detail in their bi-average.
     """
     fx0, fy0, fx1, fy1 = plan.fractions
     tx, ty = model.total_offset(plan.coarse, plan.fine)
     bx, by = plan.bilateral
-    origin0 = (SCENE_ORIGIN - model.MARGIN - (fx0 + tx) / 4.0,
-               SCENE_ORIGIN - model.MARGIN - (fy0 + ty) / 4.0)
-    origin1 = (SCENE_ORIGIN - model.MARGIN - (fx1 - tx) / 4.0 + 2.0 * bx,
-               SCENE_ORIGIN - model.MARGIN - (fy1 - ty) / 4.0 + 2.0 * by)
-    return scene.window(0, *origin0), scene.window(1, *origin1)
+    cx, cy = plan.center
+    block0 = (SCENE_ORIGIN - model.MARGIN - (fx0 + tx) / 4.0,
+              SCENE_ORIGIN - model.MARGIN - (fy0 + ty) / 4.0)
+    block1 = (SCENE_ORIGIN - model.MARGIN - (fx1 - tx) / 4.0,
+              SCENE_ORIGIN - model.MARGIN - (fy1 - ty) / 4.0)
+    origin0 = (block0[0] + cx - bx, block0[1] + cy - by)
+    origin1 = (block1[0] + cx + bx, block1[1] + cy + by)
+    detail1 = (block1[0] + 2.0 * cx, block1[1] + 2.0 * cy)
+    return scene.window(0, *origin0, detail_origin=block0), scene.window(1, *origin1, detail_origin=detail1)
 
 
 def noisy_original(rng, window0, window1, plan, noise):
@@ -222,13 +242,15 @@ def hits(unit):
 
 
 def targeted_unit(rng, tag, bank, set_index, bank_values, targets, make_scene,
-                  fractions=None, bilateral=(0.0, 0.0), accept=None, noise=1.0):
+                  fractions=None, bilaterals=((0.0, 0.0), (0.0, 0.0)), accept=None, noise=1.0):
     """Draw scenes until both bases reach their target winners and accept holds.
 
-    targets holds (coarse, fine) for base 0 and base 1; fractions are those of base 0.
+    targets holds (coarse, fine) and bilaterals the bilateral offset for base 0 and base 1,
+    or a function that draws them for each scene; fractions are those of base 0.
     """
     for _ in range(ATTEMPTS):
-        plans = unit_plans(targets, fractions or random_fractions(rng), bilateral)
+        offsets = bilaterals() if callable(bilaterals) else bilaterals
+        plans = unit_plans(targets, fractions or random_fractions(rng), offsets)
         unit = evaluate(build_unit(rng, tag, bank, set_index, plans, make_scene(), noise),
                         bank_values)
         if all(hits(unit)) and (accept is None or accept(unit)):
@@ -253,6 +275,11 @@ def random_fractions(rng):
 def random_bilateral(rng, spread=0.9, reach=2.6):
     """Bilateral offset in samples, mostly near zero and sometimes past the edge."""
     return tuple(max(-reach, min(reach, rng.gauss(0.0, spread))) for _ in range(2))
+
+
+def random_bilaterals(rng):
+    """A bilateral offset of its own for each base of a unit."""
+    return random_bilateral(rng), random_bilateral(rng)
 
 
 def random_rates(rng):
@@ -337,7 +364,7 @@ def smoke_case(seed):
     case.sets.append([random_bank(rng), random_bank(rng)])
     for tag in rng.sample(range(4096), 2):
         case.units.append(targeted_unit(rng, tag, 0, 0, case.sets[0][0], random_targets(rng),
-                                        lambda: Scene(rng), bilateral=random_bilateral(rng)))
+                                        lambda: Scene(rng), bilaterals=lambda: random_bilaterals(rng)))
     return case
 
 
@@ -383,7 +410,7 @@ def workload_case(seed):
         bank = picture % 2
         case.units.append(targeted_unit(rng, tag, bank, picture, case.sets[picture][bank],
                                         pairs[2 * index:2 * index + 2], lambda: Scene(rng),
-                                        bilateral=random_bilateral(rng)))
+                                        bilaterals=lambda: random_bilaterals(rng)))
     return case
 
 
@@ -402,7 +429,7 @@ def coarse_dy_case(seed):
         fractions = tuple((index + component) % 4 for component in range(4))
         case.units.append(targeted_unit(rng, tag, 0, 0, case.sets[0][0], targets,
                                         lambda: Scene(rng), fractions=fractions,
-                                        bilateral=random_bilateral(rng)))
+                                        bilaterals=lambda: random_bilaterals(rng)))
     return case
 
 
@@ -449,7 +476,7 @@ def extremes_case(seed):
         targets = [(rng.randrange(16), 8 + rng.randrange(8)) for _ in range(2)]
         if not all(clear_winner(*target) for target in targets):
             continue
-        plans = unit_plans(targets, random_fractions(rng), random_bilateral(rng))
+        plans = unit_plans(targets, random_fractions(rng), random_bilaterals(rng))
         scene = Scene(rng, contrast=rng.uniform(20.0, 40.0))
         probe = evaluate(build_unit(rng, tags[2], 1, 0, plans, scene), (16, [0] * 7))
         rates = tie_rates(probe.traces[0])
@@ -470,11 +497,14 @@ def extremes_case(seed):
 
     case.units.append(evaluate(probe, (16, rates)))
 
-    # Stripes: ties within each group of candidates that share an offset on one axis
-    for tag, axis, targets in ((tags[3], "y", [(2, 18), (10, 26)]),
-                               (tags[4], "x", [(9, 25), (1, 17)])):
+    # Stripes: ties within each group of candidates that share an offset on one axis. Base 1
+    # moves its lists half a sample apart along the stripes' axis, which gives it a surface
+    # of its own.
+    for tag, axis, targets, moved in ((tags[3], "y", [(2, 18), (10, 26)], (0.0, 0.5)),
+                                      (tags[4], "x", [(9, 25), (1, 17)], (-0.5, 0.0))):
         case.units.append(targeted_unit(rng, tag, 1, 0, (16, rates), targets,
-                                        lambda: Stripes(rng, axis)))
+                                        lambda: Stripes(rng, axis),
+                                        bilaterals=((0.0, 0.0), moved)))
 
     # Window edges: coarse 16, fine 4 and bilateral 2 samples in every direction, two
     # directions to a unit that share the signs of its bilateral offset
@@ -483,20 +513,28 @@ def extremes_case(seed):
         targets = [(8 + direction, 32 + direction) for direction in (first, second)]
         case.units.append(targeted_unit(
             rng, tags[5 + first], 0, 0, saturated, targets, lambda: Scene(rng),
-            fractions=(3, 3, 3, 3), bilateral=(1.3 * corner[0], 1.3 * corner[1]),
+            fractions=(3, 3, 3, 3),
+            bilaterals=((1.3 * corner[0], 1.3 * corner[1]), (1.7 * corner[0], 1.7 * corner[1])),
             accept=lambda unit: all(trace.minimum == corner for trace in unit.traces)))
 
     # Bilateral surfaces of exact symmetry: whole-sample offsets and no detail of its own
-    # in either list, so L1 is L0 moved by twice the bilateral offset
-    for index, bilateral in enumerate(((0.5, 0.0), (0.0, 0.0), (0.0, -0.5))):
-        while True:
+    # in either list, so L1 is L0 moved by twice the bilateral offset. Base 1 takes the next
+    # offset of the three.
+    offsets = ((0.5, 0.0), (0.0, 0.0), (0.0, -0.5))
+    for index, bilateral in enumerate(offsets):
+        unit = None
+        while unit is None:
             targets = [(rng.randrange(16), 16 + rng.randrange(24)) for _ in range(2)]
-            if all(clear_winner(*target) for target in targets):
-                break
-        case.units.append(targeted_unit(
-            rng, tags[9 + index], 0, 1, free_rates, targets, lambda: Scene(rng, detail=0),
-            fractions=(0, 0, 0, 0), bilateral=bilateral,
-            accept=lambda unit: all(interior(trace) for trace in unit.traces)))
+            if not all(clear_winner(*target) for target in targets):
+                continue
+            try:
+                unit = targeted_unit(
+                    rng, tags[9 + index], 0, 1, free_rates, targets, lambda: Scene(rng, detail=0),
+                    fractions=(0, 0, 0, 0), bilaterals=(bilateral, offsets[(index + 1) % 3]),
+                    accept=lambda unit: all(interior(trace) for trace in unit.traces))
+            except RuntimeError:
+                unit = None
+        case.units.append(unit)
 
     # Stall unit: dark flat windows and a white original, so that all 16 coarse candidates tie
     # and any decimated sample stored too bright moves the coarse winner. Base 0 has a bright
@@ -544,7 +582,7 @@ def commit_case(seed):
 
         case.units.append(targeted_unit(rng, tag, bank, set_index, case.sets[set_index][bank],
                                         random_targets(rng, distance), lambda: Scene(rng),
-                                        bilateral=random_bilateral(rng), accept=changes))
+                                        bilaterals=lambda: random_bilaterals(rng), accept=changes))
     return case
 
 
@@ -620,6 +658,13 @@ def check_case(case):
     # Ties to the lower index make an interior minimum strictly less than its minus
     # neighbours, so the denominator is never zero.
     assert not found["zero denominator"], "%s: zero denominator" % case.name
+
+    # Each base has a bilateral surface of its own, unless both are flat.
+    for unit in case.units:
+        surfaces = [trace.bilateral_sads for trace in unit.traces]
+        flat = all(len({sad for column in surface for sad in column}) == 1 for surface in surfaces)
+        assert flat or surfaces[0] != surfaces[1], \
+            "%s: unit tag %03x gives both bases one bilateral surface" % (case.name, unit.tag)
 
     all_traces = traces(case)
     coarse = Counter(trace.coarse_winner for trace in all_traces)
