@@ -362,7 +362,9 @@ proc footprint {master} {
 # output is a clock net, or a dummy load on one) stay, and so do the
 # synchronizer flops, whose resolution time would grow. The flops on the
 # clock net of each port budget's reference register stay too: a lighter
-# clock pin there moves the reference, and with it every port path. A cell
+# clock pin there moves the reference, and with it every port path. (The
+# reference still moves by a fraction of a ps once the SDC is read again,
+# since the mean arrival moves with all the swapped flops.) A cell
 # whose output slew at SS is over 200 ps stays, since a higher threshold
 # makes it about a third slower and Liberty's limit is 320 ps. Every other
 # cell has a reason on file when it keeps its flavour.
