@@ -104,17 +104,22 @@ design's JSON file, and the layout figures by their run in the runs table.
        through long via stacks, leaving little of the 3% drop budget.
      - medium
      - Grid of M1 and M2 rails, the kit's M5 and M6 straps, 0.544 um M7
-       straps and a 1.6 um M8 and M9 mesh, with the kit's via cut pitches.
-     - sign-off ``ir`` with feed points at a 50 um pitch on M9: on the first
-       routed block 4.18% on VDD and 3.57% on VSS, over the 3% limit and
-       still open
+       straps and an M8 and M9 mesh, with the kit's via cut pitches. The
+       split by layer (``runs/ir_drop.rst``) put two thirds of the drop in
+       the M9 straps, not in the via stacks, so M8 and M9 now carry 2 um
+       straps at 10.8 and 12.5 um.
+     - sign-off ``ir`` with feed points at a 50 um pitch on M9: 4.17% on
+       VDD and 3.63% on VSS on the second pass, 2.38% and 1.70% on the third
+       pass (``runs/backend_third.rst``)
    * - 11
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the clock
        gates, so the flow never repairs hold on shift paths.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
      - sign-off ``slack`` in ``shift`` at the fast corner: setup and hold
-       met on the first routed block
+       met on the first and second routed blocks; on the third pass the
+       hold cells on scan-in pins fell from 8,115 to 1,467
+       (``runs/hold_cells.rst``)
    * - 12
      - A compute reset alone in mid-burst: a sender that was not reset would
        continue at beat 101 and misalign every later base.

@@ -370,6 +370,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 global_route -end_incremental
 set swaps [hold_swaps $hold_margin]
 puts $summary "hold: $swaps cells swapped to a slower flavour"
+
+# The shift mode times scan_en against the reference register of each
+# clock, which the functional view does not (scan_en to SE of
+# u_config_sync.request_compute missed by 1.9 ps at FF on the third pass).
+read_sdc $project_dir/constraints/shift.sdc
+set shift_swaps [hold_swaps $hold_margin]
+puts $summary "hold in shift: $shift_swaps cells swapped to a slower flavour"
+incr swaps $shift_swaps
+read_sdc $project_dir/constraints/func.sdc
 if {$swaps} {
   estimate_parasitics -placement
   foreach corner {slow fast} {

@@ -26,6 +26,12 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-23  1253309   5          GRT      -4.9         -37.8       +15.3    0                 n/a         backend_second.rst
 12-23  1253309   5          routed   +9.6         0           +1.9     0         0       12,836      backend_second.rst
 12-23  c98a5ab   5          ECO      +2.7         0           +8.3     n/a       0       n/a         eco_trial.rst
+12-23  1253309   5          leakage  +9.6         0           +1.7     n/a       n/a     n/a         leakage.rst
+12-23  b12c8d7   5          CTS      -0.8         -1.4        +9.7     n/a               n/a         hold_cells.rst
+12-23  a9f51c0   5          CTS      -0.0         -0.0        +9.8     n/a               n/a         hold_cells.rst
+12-23  a9f51c0   5          GRT      -5.1         -25.5       +5.3     0                 n/a         backend_third.rst
+12-23  a9f51c0   5          routed   +5.6         0           -3.3     0         0       12,060      backend_third.rst
+12-23  5a811c4   5          ECO      +6.7         0           +5.4     n/a       0       12,060      backend_third.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack
@@ -37,6 +43,12 @@ placement estimates (stopped). The routed rows give setup from the flow's own
 extraction and hold from the whole sign-off run (first pass +0.3 ps, second
 +1.9 ps, where the flow's extraction read -2.2 ps); DRC is the router's
 marker count, and area the standard-cell area from the sign-off's placement
-figures. The ECO row is a trial of ``make eco`` on the first pass's block,
-with the flow's extraction for both setup and hold. ``signoff.csv`` holds the main figures of the second pass's whole
-sign-off run (written by ``signoff run --record``).
+figures. The c98a5ab ECO row is a trial of ``make eco`` on the first
+pass's block, with the flow's extraction for both setup and hold. The
+leakage row is a trial of ``make leakage`` on the second pass's block, with
+setup and hold from a partial sign-off run. The third pass's rows give the
+two clock-tree runs (with and without dummy loads, same placement), setup
+and hold of the routed row from the whole sign-off run on the final stage's
+block, and the ECO row from the flow's extraction; the third pass's own
+sign-off figures are in ``backend_third.rst`` and ``signoff.csv``, which
+``signoff run --record`` writes.
