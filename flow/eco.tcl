@@ -388,6 +388,12 @@ if {$swaps} {
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# Then the shift mode, where the scan_en paths to SE have no cell that a
+# slower flavour could slow (two R buffers into the pin on the third pass).
+read_sdc $project_dir/constraints/shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $project_dir/constraints/func.sdc
 set_dont_use $hold_delay_cells
 stage_time eco "repair_timing" $start
 
