@@ -391,8 +391,27 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Then the shift mode, where the scan_en paths to SE have no cell that a
 # slower flavour could slow (two R buffers into the pin on the third pass).
+# The resizer found no hold miss there, although the same view shows three
+# (RSZ-0033), so each endpoint still inside the margin gets a delay cell
+# of its own at its pin.
 read_sdc $project_dir/constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin
+set delay_cell [get_lib_cells [lindex $hold_delay_cells end]]
+set index 0
+foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+  -group_path_count 100 -endpoint_path_count 1] {
+  set pin [$end pin]
+  if {[sta::Pin_is_top_level_port $pin]} {
+    continue
+  }
+  lappend shift_pins $pin
+}
+foreach pin [expr {[info exists shift_pins] ? $shift_pins : {}}] {
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+    -buffer_name shift_hold$index -net_name shift_hold_net$index
+  incr index
+}
+puts $summary "hold in shift: $index delay cells at endpoint pins"
 read_sdc $project_dir/constraints/func.sdc
 set_dont_use $hold_delay_cells
 stage_time eco "repair_timing" $start
