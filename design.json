@@ -65,7 +65,9 @@
       "+test=reset_compute +seed=3",
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
-      "+test=reset_links +seed=6"
+      "+test=reset_links +seed=6",
+      "+test=reset_links +seed=9",
+      "+test=test_mode +seed=7"
     ],
     "timescale": "1ns/1ps"
   },
