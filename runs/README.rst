@@ -31,7 +31,7 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-23  a9f51c0   5          CTS      -0.0         -0.0        +9.8     n/a               n/a         hold_cells.rst
 12-23  a9f51c0   5          GRT      -5.1         -25.5       +5.3     0                 n/a         backend_third.rst
 12-23  a9f51c0   5          routed   +5.6         0           -3.3     0         0       12,060      backend_third.rst
-12-23  5a811c4   5          ECO      +6.7         0           +5.4     n/a       0       12,060      backend_third.rst
+12-23  134f48d   5          ECO      +6.7         0           +5.4     n/a       0       12,060      backend_third.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack

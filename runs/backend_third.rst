@@ -64,3 +64,22 @@ RVT, clock to QN 45.7 to 55.6 ps at FF) and eight cells on other paths
 inside the 5-ps margin. Each swap was kept only where the endpoint gained,
 the total hold miss at FF did not grow and the worst setup at SS stayed at
 10 ps or as it was.
+
+Left open
+---------
+
+The whole sign-off run on the sixth ECO run's block was stopped after its
+first checks, because the ECO was being changed for the shift mode. Slack
+failed there: hold at FF in ``shift`` was -1.9 ps from ``scan_en`` to SE of
+``u_config_sync.request_compute[0]`` and ``[1]`` and -1.1 ps to
+``u_config_sync.u_acknowledge_sync.d[0]`` (the tester budget's minimum
+input delay of 0, at the reference register's arrival). The path is two R
+buffers into the pin, so no swap can slow it, and a swap of the capturing
+flop to RVT gained only 1.7 ps in a trial session. A session with the fast
+corner alone reads these endpoints as sign-off does, and one with both
+corners reads them at -4.3 ps, yet the ECO stage's resizer reported no hold
+miss in the shift mode (RSZ-0033), and its last step, a delay cell at each
+endpoint still inside the margin, found none in that session either (runs
+7 to 10, commits 5a811c4 to 134f48d, each with the same nine swaps). These
+three endpoints stand in ``signoff/pending``. The next attempt is the delay
+cells written from a session with only the fast corner loaded.
