@@ -65,6 +65,11 @@ foreach corner {slow fast} {
 puts $summary [slowest_clock_pin]
 
 # The flow's SDC leaves scan_en and test_mode free, so that repair sees shift paths too.
+# A second read_sdc adds to the constraints that the first one set, so the
+# functional mode's case analysis on the test controls is taken off first;
+# left on, it kept every scan_en path untimed in this stage (the three
+# scan_en-to-SE hold misses of the third pass's shift mode).
+unset_case_analysis [get_ports {scan_en test_mode}]
 set ::free_test_controls 1
 read_sdc $project_dir/constraints/func.sdc
 
@@ -378,6 +383,9 @@ read_sdc $project_dir/constraints/shift.sdc
 set shift_swaps [hold_swaps $hold_margin]
 puts $summary "hold in shift: $shift_swaps cells swapped to a slower flavour"
 incr swaps $shift_swaps
+# The shift mode holds rst_n inactive by case analysis, which the next
+# read of the functional SDC would otherwise keep.
+unset_case_analysis [get_ports rst_n]
 read_sdc $project_dir/constraints/func.sdc
 if {$swaps} {
   estimate_parasitics -placement
@@ -391,9 +399,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Then the shift mode, where the scan_en paths to SE have no cell that a
 # slower flavour could slow (two R buffers into the pin on the third pass).
-# The resizer found no hold miss there, although the same view shows three
-# (RSZ-0033), so each endpoint still inside the margin gets a delay cell
-# of its own at its pin.
+# The resizer can leave a few endpoints inside the margin (RSZ-0064), so
+# each one still there gets a delay cell of its own at its pin.
 read_sdc $project_dir/constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin
 set delay_cell [get_lib_cells [lindex $hold_delay_cells end]]
@@ -412,6 +419,7 @@ foreach pin [expr {[info exists shift_pins] ? $shift_pins : {}}] {
   incr index
 }
 puts $summary "hold in shift: $index delay cells at endpoint pins"
+unset_case_analysis [get_ports rst_n]
 read_sdc $project_dir/constraints/func.sdc
 set_dont_use $hold_delay_cells
 stage_time eco "repair_timing" $start
