@@ -394,31 +394,41 @@ if {$swaps} {
   }
 }
 global_route -start_incremental
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
 
-# Then the shift mode, where the scan_en paths to SE have no cell that a
-# slower flavour could slow (two R buffers into the pin on the third pass).
-# The resizer can leave a few endpoints inside the margin (RSZ-0064), so
-# each one still there gets a delay cell of its own at its pin.
+# The scan_en paths to SE have no cell that a slower flavour could slow
+# (two R buffers into the pin on the third pass), and the resizer re-estimates
+# the nets that it times, which read the three scan_en-to-SE misses of the
+# third pass (-2.2 ps at FF on the extraction) as +5.4 ps and left them. So
+# each scan pin still inside the margin in the shift mode, read here on the
+# extraction, gets a delay cell of its own. Only SE and SI pins are taken,
+# whose paths are scan paths alone.
 read_sdc $project_dir/constraints/shift.sdc
-repair_timing -hold -hold_margin $hold_margin
-set delay_cell [get_lib_cells [lindex $hold_delay_cells end]]
-set index 0
+set scan_pins {}
 foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
   -group_path_count 100 -endpoint_path_count 1] {
-  set pin [$end pin]
-  if {[sta::Pin_is_top_level_port $pin]} {
-    continue
+  set name [get_full_name [$end pin]]
+  if {[regexp {/S[EI]$} $name]} {
+    lappend scan_pins [$end pin]
+    puts $summary [format "hold in shift: %s %.1f ps, delay cell" $name [get_property $end slack]]
   }
-  lappend shift_pins $pin
 }
-foreach pin [expr {[info exists shift_pins] ? $shift_pins : {}}] {
+unset_case_analysis [get_ports rst_n]
+read_sdc $project_dir/constraints/func.sdc
+unset_dont_use $hold_delay_cells
+set delay_cell [get_lib_cells [lindex $hold_delay_cells end]]
+set index 0
+foreach pin $scan_pins {
   insert_buffer -buffer_cell $delay_cell -load_pins $pin \
     -buffer_name shift_hold$index -net_name shift_hold_net$index
   incr index
 }
-puts $summary "hold in shift: $index delay cells at endpoint pins"
+puts $summary "hold in shift: $index delay cells at scan pins"
+
+repair_timing -hold -hold_margin $hold_margin
+
+# Then the resizer's own repair in the shift mode
+read_sdc $project_dir/constraints/shift.sdc
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports rst_n]
 read_sdc $project_dir/constraints/func.sdc
 set_dont_use $hold_delay_cells
@@ -576,6 +586,15 @@ foreach {name trunk leaf before} $moves {
 puts $summary [slowest_clock_pin]
 report_clock_arrival $summary
 report_cells $summary
+
+# Sign-off's shift mode on the same extraction
+read_sdc $project_dir/constraints/shift.sdc
+puts $summary "after the ECO, extracted parasitics, shift mode (ps)"
+report_corner_slack $summary
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} \
+  -digits 1 -format full_clock_expanded > $report_dir/hold_fast_shift.txt
+unset_case_analysis [get_ports {rst_n test_mode}]
+read_sdc $project_dir/constraints/func.sdc
 close $summary
 
 foreach corner {slow fast} {
