@@ -415,7 +415,7 @@ foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_mar
 unset_case_analysis [get_ports rst_n]
 read_sdc $project_dir/constraints/func.sdc
 unset_dont_use $hold_delay_cells
-set delay_cell [get_lib_cells [lindex $hold_delay_cells end]]
+set delay_cell [lindex [get_lib_cells [lindex $hold_delay_cells end]] 0]
 set index 0
 foreach pin $scan_pins {
   insert_buffer -buffer_cell $delay_cell -load_pins $pin \
