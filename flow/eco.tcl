@@ -487,26 +487,63 @@ stage_time eco "incremental global route, end" $start
 # finds without an access point (DRT-1231, on a scan-enable pin in the third
 # pass). The error names the pin only in the log, which is caught as it is
 # written. That pin's net then loses its wires too, and routing starts
-# again, at most five times. Nothing is routed when no net changed.
+# again. A run that ends with markers left (one M4 short between a scan_en
+# branch and a neighbour after the shift delay cells of the third pass) is
+# treated the same way: the nets that the markers name lose their wires and
+# are routed again, at most twice. At most five attempts in all; nothing is
+# routed when no net changed.
+proc marker_nets {file} {
+  set nets {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
 set start [clock milliseconds]
 close [open $report_dir/drc.rpt w]
+set marker_rounds 0
 for {set attempt 1} {$changed_nets} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
   set routing_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+  if {$failed} {
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log -> pin
+    if {$pin eq "" || $attempt >= 5} {
+      error "eco: detailed route stopped: $message"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    set nets [list [[$inst findITerm [file tail $pin]] getNet]]
+    puts $summary "detailed route stopped on $pin (DRT-1231), net [[lindex $nets 0] getName] routed again"
+  } else {
+    set names [marker_nets $report_dir/drc.rpt]
+    if {![llength $names] || $attempt >= 5 || $marker_rounds >= 2} {
+      break
+    }
+    incr marker_rounds
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: marker names net $name, which the block does not have"
+      }
+      lappend nets $net
+    }
+    puts $summary "detailed route left markers on [join $names {, }], routed again"
   }
-  set pin ""
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log -> pin
-  if {$pin eq "" || $attempt > 5} {
-    error "eco: detailed route stopped: $message"
-  }
-  set inst [$block findInst [file dirname $pin]]
-  set net [[$inst findITerm [file tail $pin]] getNet]
-  puts $summary "detailed route stopped on $pin (DRT-1231), net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 stage_time eco "detailed route" $start
