@@ -98,3 +98,7 @@ views-check-faults: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIG
 
 clean-views:
 	rm -rf $(VIEWS)
+
+# Both sign-off configurations hold the committed views to the ones built
+# here ([[rebuilt]] in signoff/fragaria_mmvd.views.toml).
+signoff signoff-leakage: views

@@ -1,4 +1,4 @@
-include = ["signoff/fragaria_mmvd.limits.toml", "signoff/power_sources.toml", "signoff/fragaria_mmvd.faults.toml"]
+include = ["signoff/fragaria_mmvd.limits.toml", "signoff/power_sources.toml", "signoff/fragaria_mmvd.faults.toml", "signoff/fragaria_mmvd.views.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/fragaria_mmvd.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/fragaria_mmvd.limits.toml", "signoff/power_sources.toml", "signoff/fragaria_mmvd.views.toml"]
 design = "design.json"
 
 # The recovery starts from the closed database; -D closed=build/final
@@ -20,12 +20,11 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
   "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # The recovery must lower the leakage that sign-off's power check reports
-# at TT: 1.0071 mW on the routed block of the third pass before its ECO
-# stage (whole sign-off run of commit 02fe8a6); the ECO stage then swapped
-# nine cells to slower flavours.
+# at TT on the closed block: 1.0072 mW in the whole sign-off run on the
+# third pass's ECO stage (flow of commit 0ee23cc).
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.0071
+max = 1.0072
 
 [[mode]]
 name = "func"
