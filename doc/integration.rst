@@ -9,35 +9,40 @@ AHB-Lite registers on ``hclk`` at 400 MHz, and has full scan in 16 chains.
 The ports and registers are specified in the interface document, and the
 function, clocking and floorplan in the specification.
 
-The block is not yet signed off. Its static IR drop and 17 slews at SS are
-open (see Known limits). The figures below that depend on the layout come
-from the second full pass, the routed block in ``build/final`` of commit
-1253309 (``runs/backend_second.rst``) and its whole sign-off run. They are
-kept in tables, each of which names that run, and will be replaced by those
-of the closed run.
+The block's static IR drop and its slews are closed. The drop is 2.39% on
+``VDD`` and 1.70% on ``VSS``, and no pin is over its slew or capacitance
+limit (whole sign-off run on the ECO stage's block, SIGNOFF PASS; the
+README gives its commit and the release runs). The figures below that depend on
+the layout come from the third full pass, ECO stage, which was built from a
+clean clone into ``build/eco`` with the RTL frozen at 85a6a59 and the flow of
+commit 0ee23cc (``runs/backend_third.rst``). Each table names the report or
+database in that folder that it comes from.
 
 .. image:: ../runs/images/block.png
    :width: 100%
 
-The picture is the routed block of the second full pass, made by ``make
-block-image`` (``flow/block_image.py``). Cells are coloured by the unit in
-their instance name. The logic that synthesis named after no unit takes the
-unit of the registers that it feeds. The supply mesh is left out.
+The picture is the closed block (third full pass, ECO stage), made by
+``make block-image`` (``flow/block_image.py``). Cells are coloured by the
+unit in their instance name. The logic that synthesis named after no unit
+takes the unit of the registers that it feeds. The supply mesh is left out.
 
 Outline
 -------
 
 =========================  ===================================================
-item                       second full pass, 1253309
+item                       third full pass, ECO stage (0ee23cc)
 =========================  ===================================================
 die                        415.800 x 103.950 um (43,222.4 um2)
 core                       1.080 um inside the die on every side, 377 rows
-standard cells             98,841 routed, 55.3% of the core with the macros
+standard cells             87,852 routed, 53.4% of the core with the macros
 SRAM macros                seven, flush with the south core edge
 =========================  ===================================================
 
-The chip places the macro in R0, with its north edge facing the reference
-cache. The SRAM instances, their positions and orientations are:
+The cell count and utilization are those of
+``build/eco/reports/summary.txt``, and the outline is read from
+``build/eco/fragaria_mmvd.odb``. The chip places the macro in R0, with its
+north edge facing the reference cache. The SRAM instances, their positions
+and orientations in that database are:
 
 ==============  ===============  ======  ===================  ==================
 instance        macro            orient  x (um)               y (um)
@@ -72,7 +77,7 @@ edge, measured from the die's south-west corner (y on the west edge, x on
 the others), in the order in which the spans start. Each bit's position is
 in the LEF abstract.
 
-.. list-table:: Pins, second full pass (1253309)
+.. list-table:: Pins, third full pass, ECO stage (0ee23cc, ``build/eco/fragaria_mmvd.odb``)
    :header-rows: 1
    :widths: 30 10 16 14 14 16
 
@@ -282,10 +287,10 @@ Clocks and resets).
 The insertion delay is the time from the clock pin to a register's clock
 pin. The mean over the registers is the figure that matters at the boundary,
 because the port budgets are counted from it (see Port budgets). The
-registers on port paths lie within 38.4 ps of the mean at every corner,
+registers on port paths lie within 45.7 ps of the mean at every corner,
 against the 47.2 ps (5% of the period) that sign-off allows on ``clk``.
 
-.. list-table:: Insertion delay (ps), second full pass (1253309), functional mode
+.. list-table:: Insertion delay (ps), third full pass, ECO stage (0ee23cc), functional mode
    :header-rows: 1
    :widths: 10 8 12 12 12 16 16 16
 
@@ -299,60 +304,65 @@ against the 47.2 ps (5% of the period) that sign-off allows on ``clk``.
      - early to late, 5% OCV
    * - ``clk``
      - SS
-     - 405.5
-     - 445.6
-     - 508.9
-     - 407.7 to 484.0
-     - 306.3 to 415.0
-     - 288.4 to 541.5
+     - 402.9
+     - 444.6
+     - 500.0
+     - 410.2 to 490.3
+     - 336.8 to 400.6
+     - 316.5 to 530.8
    * - ``clk``
      - TT
      -
-     - 329.3
+     - 329.0
      -
      -
      -
      -
    * - ``clk``
      - FF
-     - 235.9
+     - 237.1
      - 263.8
-     - 309.5
-     - 239.7 to 302.2
-     - 202.4 to 259.0
-     - 191.0 to 328.7
+     - 306.2
+     - 241.9 to 306.2
+     - 219.2 to 247.4
+     - 206.2 to 326.9
    * - ``hclk``
      - SS
-     - 86.3
-     - 87.7
-     - 89.5
-     - 86.3 to 89.5
+     - 83.6
+     - 86.5
+     - 88.3
+     - 83.6 to 88.3
      -
-     - 79.0 to 97.1
+     - 76.7 to 95.8
    * - ``hclk``
      - TT
      -
-     - 63.1
+     - 62.3
      -
      -
      -
      -
    * - ``hclk``
      - FF
-     - 48.3
-     - 49.2
-     - 50.5
-     - 48.3 to 50.5
+     - 46.8
+     - 48.5
+     - 49.9
+     - 46.8 to 49.9
      -
-     - 44.6 to 54.4
+     - 43.3 to 53.8
 
 Least, mean and greatest are taken over the registers, each midway between
-its early and late arrival, from the final stage's summary
-(``build/final/reports/summary.txt``). The TT means are the sign-off run's
-figures ``clock_arrival_*_func_TT_ns``, the port registers come from ``make
-port-regs``, and the last column is the rising edge in
-``build/final/reports/latency_{slow,fast}.txt`` (earliest at the clock pin
-of ``u_orig``, latest at the register ``read_half``).
+its early and late arrival, from the ECO stage's summary
+(``build/eco/reports/summary.txt``), and so are the SRAM clock pins. The TT
+means are the figures ``clock_arrival_*_func_TT_ns`` of the whole sign-off
+run on the ECO stage's block. The port registers come from ``make
+port-regs`` on the ECO stage's database and extraction. The last column is
+the rising edge from ``report_clock_latency`` on the same database and
+extraction, the report that the final stage writes into
+``build/final/reports/latency_{slow,fast}.txt``. It runs at SS from the
+clock pin of ``u_win_l1_b`` to the register ``u_sequencer.current_valid``,
+and at FF from the clock pin of ``u_dec_l0`` to the register
+``shadow_rate[78]``.
 
 Resets
 ------
@@ -398,7 +408,7 @@ Port budgets
 Every budget is the part of the clock period that lies outside the block. It
 is counted from the mean clock arrival at the block's registers, not from
 the clock pin. The chip's tree must therefore deliver the partner's clock to
-its registers at our mean arrival (445.6 ps after our ``clk`` pin at SS, see
+its registers at our mean arrival (444.6 ps after our ``clk`` pin at SS, see
 Clocks). The partner's part of the path must then fit in the budget (its
 clock-to-output and wire for our inputs, its wire and setup time for our
 outputs), and the rest of the period is ours. Timing with the Liberty models
@@ -467,17 +477,19 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
-its M9 straps. There are 17 straps of each net, 1.6 um wide, running north to
-south over the whole core height (y from 1.071 to 102.879 um). The ``VDD``
-straps are centred at x = 10.28 um and every 25 um after it, the ``VSS``
-straps at x = 7.08 um and every 25 um after it. Below them five 1.6-um M8
-straps of each net run east to west at a 21.6-um pitch, and then come the
-0.544-um M7 straps, the M5 and M6 straps that also reach the SRAMs' M4 pins,
-and the M1 and M2 rails (``flow/pdn.tcl``).
+its M9 straps. There are 33 straps of each net, 2 um wide, running north to
+south over the whole core height (y from 1.071 um to 102.879 um on ``VDD``
+and to 103.280 um on ``VSS``). The ``VDD`` straps are centred at x = 10.28
+um and every 12.5 um after it, the ``VSS`` straps at x = 7.08 um and every
+12.5 um after it. Below them 2-um M8 straps run east to west at a 10.8-um
+pitch, nine of ``VDD`` and ten of ``VSS``, and then come the 0.544-um M7
+straps, the M5 and M6 straps that also reach the SRAMs' M4 pins, and the M1
+and M2 rails (``flow/pdn.tcl``). These are the straps in
+``build/eco/fragaria_mmvd.odb`` of the third full pass, ECO stage.
 
 The drop analysis assumes that the chip's bumps land on the M9 straps at the
 chip's bump pitch of 50 um. It feeds each rail at these points, on every
-second strap of the rail, half a pitch in from the strap's south end and
+fourth strap of the rail, half a pitch in from the strap's south end and
 then every 50 um (``scripts/power_sources.tcl`` writes them into
 ``signoff/power_sources.toml``):
 
@@ -494,7 +506,7 @@ SRAMs draw what their typical Liberty gives plus the specification's 1.5 mW
 per 256x128 macro and 1.0 mW per 64x256 macro
 (``signoff/fragaria_mmvd.limits.toml``, ``[power]``).
 
-.. list-table:: Static drop, second full pass (1253309), whole sign-off run
+.. list-table:: Static drop, third full pass, ECO stage (0ee23cc), whole sign-off run on the ECO stage's block
    :header-rows: 1
    :widths: 30 20 50
 
@@ -502,18 +514,18 @@ per 256x128 macro and 1.0 mW per 64x256 macro
      - value
      - note
    * - block power, TT, workload
-     - 79.4 mW
+     - 76.1 mW
      - 1.0 mW of it leakage
    * - SRAM power in the analysis
      - 30.1 mW
-     - about 3.0 mW each from Liberty, plus the specification's figures,
-       which alone come to 9.0 mW
+     - about 3.0 mW each from Liberty, plus the specification's
+       figures, which alone come to 9.0 mW
    * - drop on ``VDD``
-     - 29.2 mV, 4.17%
-     - at ``clkbuf_1_0__f_clk`` (191.754, 68.310), limit 3%
+     - 16.7 mV, 2.39%
+     - at ``clkbuf_macro_1`` (242.136, 74.790), limit 3%
    * - drop on ``VSS``
-     - 25.4 mV, 3.63%
-     - at a ``g_lane[4]`` clock buffer (274.536, 78.840), limit 3%
+     - 11.9 mV, 1.70%
+     - at ``clkbuf_macro_0`` (154.818, 69.660), limit 3%
 
 The 3% per rail is the block's share of the chip's budget. The drop in the
 chip's grid and package up to the bumps adds to it and must be budgeted at
@@ -538,13 +550,16 @@ Scan and test
 The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, with
 12,086 scan flops in all. Chains 0 to 14 hold the ``clk`` flops, 792 or 793
 each, and chain 15 the 194 ``hclk`` flops, so no chain mixes clocks and none
-needs a lockup latch (``flow/scan.tcl``, ``make scan-sim`` on the routed
-netlist of the second full pass). The four flops of the reset synchronizers
-have asynchronous resets and no scan twin, and stay out of the chains. The
-chains are stitched by placement, so the order of flops in a chain changes
-with each layout. A test program must take it from the delivered netlist, by
-tracing from ``scan_in[n]`` through the ``SI`` pins as ``make scan-sim``
-does.
+needs a lockup latch (``flow/scan.tcl``). These counts come from the chain
+walk of ``make scan-sim`` (``tests/scan/chains.py``) on the netlist of the
+third full pass, ECO stage (``build/eco/fragaria_mmvd.v``). The shift
+simulation itself has not run on that netlist. Its last run, on the routed
+netlist of the second full pass, shifted all 16 chains with the same
+counts. The four flops of the reset synchronizers have asynchronous resets
+and no scan twin, and stay out of the chains. The chains are stitched by
+placement, so the order of flops in a chain changes with each layout. A
+test program must take it from the delivered netlist, by tracing from
+``scan_in[n]`` through the ``SI`` pins as ``make scan-sim`` does.
 
 =============  ==========  =====  ================================================
 port           functional  shift  effect
@@ -594,9 +609,11 @@ parasitics and the GDS are built, not committed.
    * - SPEF, one for each corner (``build/views/``)
      - With the netlist, for timing the block flat at chip level. ASAP7 has
        one set of extraction rules, which every corner uses.
-   * - GDS (``build/final/fragaria_mmvd.gds``)
-     - The layout. The SRAM macros have no layout in the kit and stay empty
-       cells, which the chip's merge must fill.
+   * - GDS (``build/views/fragaria_mmvd.gds``)
+     - The layout of the recovered block, a copy of the leakage-recovery
+       ECO's stream (``build/leakage/fragaria_mmvd.gds``). The SRAM macros
+       have no layout in the kit and stay empty cells, which the chip's
+       merge must fill.
 
 Known limits
 ------------
@@ -605,15 +622,15 @@ The SRAM macros have only typical timing and power views. Their timing is
 derated by 10% at every corner, and every figure that rests on them (the
 timing of their paths, the block power and the drop) is an estimate.
 
-The block is not signed off. The static drop is over the 3% limit on both
-rails, and 17 pins at SS are over the 320-ps slew limit. The flow's ECO
-stage cleared the slews on the first pass's block in a trial, but it has not
-run on this block, and the leakage-recovery ECO has not run either
-(``signoff/pending``).
+The timing models carry only late clock-to-output arcs, so their hold at
+the outputs is optimistic, by up to 381.7 ps (``hrdata[0]``) in the
+check of the delivered views (``runs/views.rst``). Hold at the block's outputs
+must be timed with the netlist and SPEF, not with the models.
 
-The bench has known gaps (README, Status). Four mutants survive
-it. It runs only the five-lane build, which is the delivered one, and never
-drives ``test_mode``. Its cases give both bases of a unit the same bilateral
-surface. The reset run ``reset_links`` stalls with seed 9, which is not one
-of the bench's seeds. The AHB-Lite slave takes word transfers only
-(Interface, AHB-Lite behaviour).
+The bench has known gaps (README, Status). Two mutants survive it with a
+proof that they change no output (the fine source's shift select and the
+reset of the cost unit's rate register), and two with a reasoned argument
+only (the window writer's last-beat compare and the reset term of the
+coarse clock-gate enable), as ``runs/functional.rst`` records. The bench
+runs only the five-lane build, which is the delivered one. The AHB-Lite
+slave takes word transfers only (Interface, AHB-Lite behaviour).

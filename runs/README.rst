@@ -32,6 +32,8 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-23  a9f51c0   5          GRT      -5.1         -25.5       +5.3     0                 n/a         backend_third.rst
 12-23  a9f51c0   5          routed   +5.6         0           -3.3     0         0       12,060      backend_third.rst
 12-23  134f48d   5          ECO      +6.7         0           +5.4     n/a       0       12,060      backend_third.rst
+12-23  0ee23cc   5          ECO      +4.6         0           +5.4     n/a       1       12,061      backend_third.rst
+12-23  4f01075   5          leakage  +7.4         0           +7.2     n/a       n/a     12,061      leakage_closed.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack
@@ -49,6 +51,10 @@ leakage row is a trial of ``make leakage`` on the second pass's block, with
 setup and hold from a partial sign-off run. The third pass's rows give the
 two clock-tree runs (with and without dummy loads, same placement), setup
 and hold of the routed row from the whole sign-off run on the final stage's
-block, and the ECO row from the flow's extraction; the third pass's own
+block, and the 134f48d ECO row from the flow's extraction; the third pass's own
 sign-off figures are in ``backend_third.rst`` and ``signoff.csv``, which
-``signoff run --record`` writes.
+``signoff run --record`` writes. The 0ee23cc ECO row is the closed block:
+setup and hold from its whole sign-off run (hold the worse of ``func`` and
+``shift``), DRC the router's one marker, which sign-off's ``drc`` and
+``lvs`` do not show. The 4f01075 leakage row is the recovery on it, with
+the figures of its own whole sign-off run.

@@ -1,5 +1,54 @@
-Hand-off views: trial on the routed block of record
-===================================================
+Hand-off views
+==============
+
+Views of the recovered block
+----------------------------
+
+``make views views-check`` built the release views from the leakage-recovery
+ECO's database on the closed block (``build/leakage``, third pass, clean
+clone of commit 4f01075; ``leakage_closed.rst``), each OpenROAD step alone
+on 2 threads beside a whole sign-off run. The LEF, the three Liberty models
+and the two SDCs were copied to ``views/`` (commit fb282e2), and both
+sign-off configurations hold them to the ones just built (``[[rebuilt]]``
+in ``signoff/fragaria_mmvd.views.toml``): ``rebuilt`` passed 6 of 6 in the
+leakage configuration's whole run and in the closed configuration's release
+run. The check on the recovered block::
+
+   check: netlist_ports pass, 708 port bits in fragaria_mmvd.v
+   check: lef_pins pass, 708 signal pins for 708 ports; missing 0 , extra 0
+   check: lef_edges pass, 0 pins off their planned edge or layer
+   check: lef_VDD pass, 33 shapes on M9, use power
+   check: lef_VSS pass, 33 shapes on M9, use ground
+   check: lef_obstructions pass, M1 M2 M3 M4 M5 M6 M7 each covered over 99% of 415.8 x 103.95 um
+   report: input hold     485 ports, model minus block    +8.5 to   +41.8 ps (mean  +31.5)
+   report: input setup    486 ports, model minus block    +4.9 to   +73.8 ps (mean  +26.1)
+   report: output hold    109 ports, model minus block    +3.8 to  +381.7 ps (mean +111.3), greatest at hrdata[0]
+   report: output setup   109 ports, model minus block    +8.6 to   +14.5 ps (mean  +10.1)
+   check: model_timing pass, 0 port checks beyond 94.3 ps
+   views check: all passed
+
+Steps took 6.5 s (abstract and netlists 18.1 s), 70.2, 72.1 and 69.3 s
+for the SS, TT and FF models, and 213.7 s for the block's port slack. The
+files, from ``build/views/sizes.txt`` and ``sha256sums.txt`` of that
+build (the GDS, netlists and SPEF stay build outputs)::
+
+   fragaria_mmvd.gds          148,380,738  de4ea14ac789bdd91aa5f4953f88b122e209157b154ab353f099cad3ecf947f4
+   fragaria_mmvd.lef              115,745  d1a44a6e5b1bd6940f58c2d5f697fbb5f45740ff7605a030b9a8fb1c50b77a7a
+   fragaria_mmvd.v             35,635,422  8713fae9ad1fc70e5ceb3b8e63463d639f08f1817ee748e95a5d976ff5385b32
+   fragaria_mmvd_supply.v      53,267,082  06012f26b23d305bcbea19cf4526929e744b4920b36f535222473b091d8e175e
+   fragaria_mmvd_ss.lib           409,906  f771d3be544e29af4248f84263a3013c41e141bede52ac5008082d4b2fddc0ff
+   fragaria_mmvd_tt.lib           409,655  224b76842914b65fd94b394fe1184d8fc9650022a1b14d302c38f233ab303c39
+   fragaria_mmvd_ff.lib           409,380  31a307441ccef528fefc584add09eb7704c89d30f590a3a88a960571974bec30
+   fragaria_mmvd_ss.spef      139,571,204  93f8365cffddfc25bab5d5b40a1d46a616a354a9f1ba771cc1a31895b3c694ce
+   fragaria_mmvd_func.sdc           5,888  c10389b3ea5ae1931a91be33e4af115e64995f8e035b102a864b98422a4c7548
+   fragaria_mmvd_shift.sdc          4,675  9327155c06e109d32826c0c4c1f9e985aa81e0a2c8e3914098ad527ab6641eae
+
+The TT and FF SPEF views are links to the SS one. The broken views of
+``make views-check-faults`` were not made again on these views; the
+trial below shows each of them failing the check.
+
+Trial on the second pass's block
+--------------------------------
 
 ``make views`` builds the hand-off views from a routed stage, by default the
 leakage-recovery ECO's folder (``VIEWS_FROM``, ``build/leakage``), which does
@@ -21,7 +70,7 @@ not touch the stage itself::
 Every OpenROAD step ran alone on 2 threads.
 
 What the views are
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The GDS is a copy of the stage's stream. The LEF comes from
 ``write_abstract_lef -bloat_occupied_layers``, which writes one obstruction
@@ -46,7 +95,7 @@ views are hard links to it. The SDC views are copies of
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
 The check
----------
+~~~~~~~~~
 
 ``scripts/check_views.tcl`` (OpenSTA) reads the LEF with a reader that
 fails on any statement it does not know. It holds the LEF's signal pins to
@@ -111,7 +160,7 @@ The check fails on each of three broken views that
    fast_model: check: model_timing FAIL, 410 port checks beyond 94.3 ps
 
 Run times and files
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Times are from ``/usr/bin/time`` in ``build/views_dev``. The whole
 ``make views`` took 322 s from empty; the three models were built again
@@ -149,10 +198,9 @@ netlists came out byte for byte the same in a second session
 (``build/views_dev/repeat``).
 
 What was not done
------------------
+~~~~~~~~~~~~~~~~~
 
-The views of the recovered block, and so the committed ``views/``, are not
-built, and the sign-off's ``rebuilt`` check has not run. Only the SS model
+Only the SS model
 was timed at a top level. There is no model of the shift mode, and scan at
 100 MHz is left to flat timing with the netlist. The SDC views source the
 sign-off command's ``/opt/signoff/sdc.tcl`` for their port budgets, so they
