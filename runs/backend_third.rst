@@ -124,4 +124,7 @@ both. From its report::
    power 76.08 mW at TT (clock 11.56, leakage 1.0072, SRAMs 30.07)
    87,852 cells, 53.4%, wire 515,693 um, cell area 12,060.8 um2
 
-@@RELEASE_CLOSED@@
+The release run (``signoff run signoff/fragaria_mmvd.toml --release``,
+commit 19507bd, with the views included and the lock beside the clone)
+ended in SIGNOFF PASS, 31 checks passed, ``lock``, ``rebuilt`` and
+``record`` among them (2,360 s at 7 cores).
