@@ -552,10 +552,9 @@ The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, with
 each, and chain 15 the 194 ``hclk`` flops, so no chain mixes clocks and none
 needs a lockup latch (``flow/scan.tcl``). These counts come from the chain
 walk of ``make scan-sim`` (``tests/scan/chains.py``) on the netlist of the
-third full pass, ECO stage (``build/eco/fragaria_mmvd.v``). The shift
-simulation itself has not run on that netlist. Its last run, on the routed
-netlist of the second full pass, shifted all 16 chains with the same
-counts. The four flops of the reset synchronizers have asynchronous resets
+third full pass, ECO stage (``build/eco/fragaria_mmvd.v``), and the shift
+simulation shifted all 16 chains of that netlist (SCAN PASS in the closed
+block's ``make signoff`` run at commit 4f01075). The four flops of the reset synchronizers have asynchronous resets
 and no scan twin, and stay out of the chains. The chains are stitched by
 placement, so the order of flops in a chain changes with each layout. A
 test program must take it from the delivered netlist, by tracing from
