@@ -45,7 +45,7 @@ $(GRID): $(FLOORPLAN) $(call stamp,$(GRID),flow/pdn.tcl $(SETUP))
 	$(TIME) -o $(@D)/pdn.time $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl > /dev/null
 	@cat $(@D)/pdn.time
 
-$(PLACE): $(GRID) $(call stamp,$(PLACE),flow/place.tcl flow/scan.tcl flow/report_place.tcl flow/layout_image.py \
+$(PLACE) $(PLACE:.odb=.def) $(PLACE:.odb=.v) &: $(GRID) $(call stamp,$(PLACE),flow/place.tcl flow/scan.tcl flow/report_place.tcl flow/layout_image.py \
   constraints/func.sdc $(SETUP))
 	mkdir -p $(@D)
 	$(TIME) -o $(@D)/place.time $(OPENROAD) -log $(@D)/place.log flow/place.tcl > /dev/null

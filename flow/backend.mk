@@ -4,6 +4,9 @@ CTS := $(BUILD)/cts/$(DESIGN).odb
 ROUTE := $(BUILD)/final/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).gds
 ECO := $(BUILD)/eco/$(DESIGN).odb
+# Every file that a stage writes and a later rule or sign-off reads is a
+# target of the stage's rule (grouped), so that make knows the stage makes it.
+ECO_FILES := $(foreach ext,def v gds spef,$(BUILD)/eco/$(DESIGN).$(ext))
 BACKEND_TCL := flow/report_stage.tcl constraints/func.sdc $(SETUP)
 
 .PHONY: cts route final eco clean-cts clean-route clean-eco
@@ -21,13 +24,13 @@ $(CTS): $(PLACE) $(call stamp,$(CTS),flow/cts.tcl flow/scan.tcl $(BACKEND_TCL))
 	@cat $(@D)/reports/summary.txt
 
 # Detailed routing takes about an hour on 8 threads.
-$(ROUTE): $(CTS) $(call stamp,$(ROUTE),flow/route.tcl $(BACKEND_TCL))
+$(ROUTE) $(BUILD)/final/$(DESIGN).def &: $(CTS) $(call stamp,$(ROUTE),flow/route.tcl $(BACKEND_TCL))
 	mkdir -p $(BUILD)/route $(@D)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(BUILD)/route/route.time $(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
 	@cat $(BUILD)/route/route.time
 	@cat $(BUILD)/route/reports/summary.txt
 
-$(FINAL): $(ROUTE) $(call stamp,$(FINAL),flow/final.tcl flow/gds_image.py $(BACKEND_TCL))
+$(FINAL) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef &: $(ROUTE) $(call stamp,$(FINAL),flow/final.tcl flow/gds_image.py $(BACKEND_TCL))
 	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/final.time $(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
 	@cat $(@D)/final.time
 	@cat $(@D)/reports/summary.txt
@@ -35,7 +38,7 @@ $(FINAL): $(ROUTE) $(call stamp,$(FINAL),flow/final.tcl flow/gds_image.py $(BACK
 # The ECO repairs the routed database and reads the final stage's
 # extraction; its GDS, netlist and extraction go to the eco folder, and the
 # typical corner is reported in a session of its own.
-$(ECO): $(FINAL) $(call stamp,$(ECO),flow/eco.tcl flow/report_typical.tcl $(BACKEND_TCL))
+$(ECO) $(ECO_FILES) &: $(FINAL) $(call stamp,$(ECO),flow/eco.tcl flow/report_typical.tcl $(BACKEND_TCL))
 	mkdir -p $(@D)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(@D)/eco.time $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	BUILD_DIR=$(BUILD) STAGE=eco $(TIME) -o $(@D)/typical.time $(OPENROAD) -log $(@D)/typical.log flow/report_typical.tcl > /dev/null

@@ -8,11 +8,24 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNED_DB := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["odb"])' $(SIGNOFF_CONFIG))
 SIGNED := $(patsubst %/,%,$(dir $(SIGNED_DB)))
 
-.PHONY: ci ci-function ci-layout scan-check test signoff bound vt
+.PHONY: ci ci-function ci-layout ci-rules scan-check test signoff bound vt
 
 # The README's test command. The function checks and the placed flow run side by side.
-ci:
+ci: ci-rules
 	$(MAKE) -j 2 ci-function ci-layout
+
+# Dry run of both sign-off targets from an empty build folder: a copy of the
+# checkout's tracked files, without build/, in which make -n fails on any
+# file that a rule needs and no rule makes. It runs no stage.
+RULES_DIR := $(BUILD)/ci_rules
+ci-rules:
+	rm -rf $(RULES_DIR)
+	mkdir -p $(RULES_DIR)/tree
+	git ls-files | grep -v '^build$$' | tar -c -T - | tar -x -C $(RULES_DIR)/tree
+	test ! -e $(RULES_DIR)/tree/build
+	$(MAKE) -C $(RULES_DIR)/tree -n signoff signoff-leakage > $(RULES_DIR)/dry_run.txt 2>&1 \
+	  || { tail -3 $(RULES_DIR)/dry_run.txt; echo "ci-rules: FAIL, see $(RULES_DIR)/dry_run.txt"; exit 1; }
+	@echo "ci-rules: PASS, `grep -c '^' $(RULES_DIR)/dry_run.txt` lines of make -n from an empty build folder"
 
 test: ci
 
@@ -34,16 +47,25 @@ scan-check: $(PLACE)
 OWN_CHECKS := scan-sim reset-sim bound bound-netlist vt-final port-regs
 SIGNOFF_ARGS ?=
 
-signoff: $(SIGNED)/$(DESIGN).odb signoff/power_sources.toml
+#
+# Every file that the configuration, its faults and the own checks read is a
+# prerequisite, so that make -n on an empty build folder lists every stage and
+# fails on a file that no rule makes (CI's dry run). The own checks are called
+# through OWN_MAKE rather than $$(MAKE), since make -n runs any recipe line
+# that names $$(MAKE) itself, and that line also starts the sign-off run.
+SIGNED_FILES := $(foreach ext,odb gds v spef,$(SIGNED)/$(DESIGN).$(ext))
+OWN_MAKE = $(MAKE)
+
+signoff: $(SYNTH) $(SIGNED_FILES) signoff/power_sources.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(OWN_MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The leakage-recovery ECO's own sign-off, on its database
 LEAKAGE_CONFIG := signoff/$(DESIGN)_leakage.toml
 .PHONY: signoff-leakage
-signoff-leakage: $(BUILD)/leakage/$(DESIGN).odb
+signoff-leakage: $(SYNTH) $(SIGNED_FILES) $(BUILD)/leakage/$(DESIGN).odb $(BUILD)/leakage/$(DESIGN).gds
 	signoff run $(LEAKAGE_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_leakage
 
 # Coarse-to-fine bound on the RTL (at most 9 cycles)
