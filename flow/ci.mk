@@ -44,7 +44,7 @@ scan-check: $(PLACE)
 # Every result from a clean checkout to GDS, then the whole sign-off run and
 # the project's own checks. Each runs whatever the others give; the target
 # fails if any of them fails.
-OWN_CHECKS := scan-sim reset-sim bound bound-netlist vt-final port-regs
+OWN_CHECKS := scan-sim reset-sim bound bound-netlist vt-final port-regs views-check views-check-faults
 SIGNOFF_ARGS ?=
 
 #

@@ -1,10 +1,22 @@
-# Slack at each port of the routed block at SS, for the views check (openroad)
+# Slack at each port of the routed block at one corner in one mode, for the
+# views check (openroad). VIEWS_SDC names the constraints (by default the
+# mode's own, constraints/MODE.sdc) and VIEWS_PORTS the report.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 
 set from_dir [file normalize $::env(VIEWS_FROM)]
 set views_dir [file normalize $::env(VIEWS_DIR)]
+set corner [string toupper $::env(VIEWS_CORNER)]
+set mode $::env(VIEWS_MODE)
+set sdc $project_dir/constraints/$mode.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+  set sdc [file normalize $::env(VIEWS_SDC)]
+}
+set report_file $views_dir/block_ports_${mode}_[string tolower $corner].txt
+if {[info exists ::env(VIEWS_PORTS)]} {
+  set report_file [file normalize $::env(VIEWS_PORTS)]
+}
 
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
@@ -12,27 +24,27 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [corner_libs SS] {
+foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $from_dir/$design.odb
 
 set start [clock milliseconds]
-set ::free_test_controls 0
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
-read_spef $from_dir/$design.spef
+read_block_timing $sdc $from_dir/$design.spef
 stage_time views "port constraints and parasitics" $start
 
 # The port budgets count from the clock arrival at the register that
 # at_mean_arrival picked, and a top level that times the model needs it.
-set report [open $views_dir/block_ports_ss.txt w]
-puts $report "# port slack of the routed block at SS, functional mode, extracted parasitics (ps)"
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  set pin $::clock_arrival::chosen($key)
-  lassign [split $key ,] clock name
-  puts $report [format "reference %s %s late %.2f early %.2f" $clock $name \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+# A constraint view names its registers and leaves no such record.
+set report [open $report_file w]
+puts $report "# port slack of the routed block at $corner, $mode mode, extracted parasitics (ps), constraints [file tail $sdc]"
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set pin $::clock_arrival::chosen($key)
+    lassign [split $key ,] clock name
+    puts $report [format "reference %s %s late %.2f early %.2f" $clock $name \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
 }
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -51,9 +63,9 @@ foreach port [get_ports *] {
 proc port_slack {name side} {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
   } else {
-    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack]
   }
   if {![llength $paths]} {
     return none

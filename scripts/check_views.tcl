@@ -1,14 +1,33 @@
 # Hand-off views against the netlist, the planned pin edges and the block's own port slack (sta)
+#
+# VIEWS_PART picks what one session judges:
+#   layout       the LEF against the netlist's ports and the planned edges
+#   model        the late and early models of VIEWS_MODE at VIEWS_CORNER in a
+#                top level, port by port against the block's own slack
+#   constraints  the constraint view of VIEWS_MODE: it reads no other file
+#                and gives the block's own slack at every port and corner
+# VIEWS_LEF, VIEWS_LATE, VIEWS_EARLY and VIEWS_SDC name a view other than the
+# built one, for the broken views that must fail.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set views_dir [file normalize $::env(VIEWS_DIR)]
+set part $::env(VIEWS_PART)
 set check_dir $views_dir/check
 if {[info exists ::env(VIEWS_CHECK_DIR)]} {
   set check_dir [file normalize $::env(VIEWS_CHECK_DIR)]
 }
 file mkdir $check_dir
-foreach {key file} [list lef $design.lef netlist $design.v model ${design}_ss.lib ports block_ports_ss.txt] {
+set mode ""
+set corner ""
+if {$part ne "layout"} {
+  set mode $::env(VIEWS_MODE)
+}
+if {$part eq "model"} {
+  set corner [string tolower $::env(VIEWS_CORNER)]
+}
+foreach {key file} [list lef $design.lef netlist $design.v late ${design}_${mode}_${corner}_late.lib \
+  early ${design}_${mode}_${corner}_early.lib] {
   set env_name VIEWS_[string toupper $key]
   if {[info exists ::env($env_name)]} {
     set view($key) [file normalize $::env($env_name)]
@@ -26,6 +45,16 @@ proc check {name passed detail} {
     puts "check: $name FAIL, $detail"
     incr failures
   }
+}
+proc finish {} {
+  global failures part mode corner
+  set label [string trim "$part $mode $corner"]
+  if {$failures} {
+    puts "views check ($label): $failures failed"
+    exit 1
+  }
+  puts "views check ($label): all passed"
+  exit 0
 }
 
 # Edges of the specification's floorplan, first match wins
@@ -73,6 +102,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 check netlist_ports [expr {[llength $ports] > 0}] "[llength $ports] port bits in [file tail $view(netlist)]"
 
+if {$part eq "layout"} {
 # LEF abstract. A statement that this reader does not know fails the check.
 set channel [open $view(lef)]
 set unknown {}
@@ -202,23 +232,120 @@ foreach layer $obstruction_layers {
 }
 check lef_obstructions [expr {![llength $uncovered]}] \
   "$obstruction_layers each covered over 99% of $width x $height um; short: $uncovered"
+finish
+}
 
-# The block's own port slack at SS and the reference arrivals that its budgets count from
+# The constraint view: a file that stands alone reads no other file, runs
+# no program and names no path of any machine; and read on the block's
+# netlist and extraction it gives the block's own slack at every port
+# (view_ports_MODE_CORNER.txt, from flow/views_ports.tcl, against
+# block_ports_MODE_CORNER.txt at SS, TT and FF).
+proc read_ports {file} {
+  set slack {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^#|^reference } $line]} {
+      continue
+    } elseif {[regexp {^port (\S+) (input|output) setup (\S+) hold (\S+)$} $line -> port direction setup hold]} {
+      dict set slack $port [list $direction $setup $hold]
+    } else {
+      check ports_read 0 "[file tail $file]: unread line: $line"
+    }
+  }
+  close $channel
+  return $slack
+}
+
+if {$part eq "constraints"} {
+  set sdc_dir $views_dir
+  if {[info exists ::env(VIEWS_SDC_DIR)]} {
+    set sdc_dir [file normalize $::env(VIEWS_SDC_DIR)]
+  }
+  set compared 0
+  set largest 0.0
+  foreach view_corner {ss tt ff} {
+    set sdc_file $sdc_dir/${design}_${mode}_$view_corner.sdc
+    if {$view_corner eq "ss" && [info exists ::env(VIEWS_SDC)]} {
+      set sdc_file [file normalize $::env(VIEWS_SDC)]
+    }
+    set channel [open $sdc_file]
+    set text [read $channel]
+    close $channel
+    set outside {}
+    set number 0
+    foreach line [split $text \n] {
+      incr number
+      set code [regsub {#.*$} $line {}]
+      if {[regexp {(^|[;\[\{]\s*)(source|open|exec|load|glob|file|package|cd|read_\w+|sta::\w+|ord::\w+)(\s|$)} $code -> - command]} {
+        lappend outside "$number: $command"
+      }
+      if {[regexp {(^|[\s"\{\[])(/[A-Za-z0-9_.-]+)+} $code path]} {
+        lappend outside "$number: path [string trim $path]"
+      }
+      if {[regexp {\$::?env\(|\$HOME|~/} $code]} {
+        lappend outside "$number: environment"
+      }
+    }
+    check sdc_alone_$view_corner [expr {![llength $outside]}] \
+      "[file tail $sdc_file]: [llength $outside] lines that read or name something outside it [lrange $outside 0 4]"
+
+    set own_file $views_dir/block_ports_${mode}_$view_corner.txt
+    set view_file $views_dir/view_ports_${mode}_$view_corner.txt
+    if {![file exists $view_file]} {
+      check sdc_slack_$view_corner 0 "[file tail $view_file] is missing"
+      continue
+    }
+    set own [read_ports $own_file]
+    set seen [read_ports $view_file]
+    set off {}
+    dict for {port fields} $own {
+      if {![dict exists $seen $port]} {
+        lappend off "$port missing"
+        continue
+      }
+      foreach index {1 2} check {setup hold} {
+        set a [lindex $fields $index]
+        set b [lindex [dict get $seen $port] $index]
+        incr compared
+        if {$a eq "none" || $b eq "none"} {
+          if {$a ne $b} {
+            lappend off "$port $check $a/$b"
+          }
+          continue
+        }
+        set difference [expr {$b - $a}]
+        set largest [expr {max($largest, abs($difference))}]
+        if {abs($difference) > 0.01} {
+          lappend off [format "%s %s %+.2f" $port $check $difference]
+        }
+      }
+    }
+    if {[dict size $seen] != [dict size $own]} {
+      lappend off "[dict size $seen] ports for [dict size $own]"
+    }
+    check sdc_slack_$view_corner [expr {![llength $off] && [dict size $own] > 0}] \
+      "[llength $off] port checks off the block's own by more than 0.01 ps [lrange $off 0 4]"
+  }
+  puts [format "report: constraint views of %s, %d port checks at three corners, largest difference %.3f ps" \
+    $mode $compared $largest]
+  finish
+}
+
+# The model part: the block's own port slack in this mode at this corner
+# and the reference arrivals that its budgets count from
 set block_slack {}
 set reference {}
-set channel [open $view(ports)]
+set ports_file $views_dir/block_ports_${mode}_$corner.txt
+set channel [open $ports_file]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^#} $line]} {
-    continue
-  } elseif {[regexp {^reference (\S+) \S+ late (\S+) early (\S+)$} $line -> clock late early]} {
+  if {[regexp {^reference (\S+) \S+ late (\S+) early (\S+)$} $line -> clock late early]} {
     dict set reference $clock [list $late $early]
-  } elseif {[regexp {^port (\S+) (input|output) setup (\S+) hold (\S+)$} $line -> port direction setup hold]} {
-    dict set block_slack $port [list $setup $hold]
-  } else {
-    check ports_read 0 "unread line: $line"
   }
 }
 close $channel
+dict for {port fields} [read_ports $ports_file] {
+  dict set block_slack $port [lrange $fields 1 2]
+}
 
 # A top level with one instance of the macro, its ports wired straight out
 set wrapper $check_dir/views_top.v
@@ -248,17 +375,27 @@ puts $channel "  $design u_block ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 
-# the kit's Liberty warning that liberty_suppressions.tcl silences in openroad
+# The corner's Liberty, then the late model for max and the early one for
+# min delays, as the integration notes say a top level reads them. Each
+# model's library must name its mode, corner and side.
 suppress_msg 1212
-foreach lib [corner_libs SS] {
+foreach lib [corner_libs [string toupper $corner]] {
   read_liberty $lib
 }
-read_liberty $view(model)
+foreach side {late early} minmax {-max -min} {
+  set channel [open $view($side)]
+  set head [read $channel 400]
+  close $channel
+  set expected ${design}_${mode}_${corner}_$side
+  check model_${side}_name [regexp "^library \\($expected\\)" $head] \
+    "[file tail $view($side)] holds library [lindex [regexp -inline {^library \((\S+)\)} $head] 1], $expected expected"
+  read_liberty $minmax $view($side)
+}
 read_verilog $wrapper
 link_design views_top
 
-# The functional constraints up to the crossings, which name pins inside the block
-set channel [open $project_dir/constraints/func.sdc]
+# The mode's constraints up to the crossings, which name pins inside the block
+set channel [open $project_dir/constraints/$mode.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set kept {}
@@ -275,7 +412,7 @@ foreach line $lines {
   }
 }
 check top_constraints [expr {$inside && !$ports_after}] \
-  "[llength $kept] of [llength $lines] lines of func.sdc, none after the crossings names a port ($ports_after)"
+  "[llength $kept] of [llength $lines] lines of $mode.sdc, none after the crossings names a port ($ports_after)"
 set top_sdc $check_dir/views_top.sdc
 set channel [open $top_sdc w]
 puts $channel [join $kept \n]
@@ -284,11 +421,10 @@ close $channel
 # The block's budgets count from the clock arrival at a register near the
 # mean, while the model's arcs count from its clock pin. So each budget is
 # set against a virtual clock whose source latency is that register's
-# arrival in the block. OpenSTA takes the register's late arrival for both
-# checks of an input and for an output's setup, and its early arrival for
-# the other two, while a capture clock takes its early latency for setup.
-# So the outputs count from a second virtual clock with the two latencies
-# swapped.
+# arrival in the block. The block's analysis takes the register's late
+# arrival for an input's setup and an output's setup, and its early arrival
+# for the two holds; a capture clock takes its early latency for setup. So
+# the outputs count from a second virtual clock with the two swapped.
 proc at_mean_arrival {clock} {
   global reference
   lassign [dict get $reference $clock] late early
@@ -309,8 +445,11 @@ proc set_output_delay {args} {
 set ::free_test_controls 0
 read_sdc $top_sdc
 
-# The model keeps the block's clock tree as the macro's own latency, which
-# OpenSTA adds to a propagated clock only.
+# The models carry the block's derates: the top level applies none to
+# their arcs (integration notes, Clocks).
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$design]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$design]
+
 foreach clock [all_clocks] {
   if {[llength [get_property $clock sources]]} {
     set_propagated_clock $clock
@@ -326,9 +465,9 @@ foreach line $kept {
 proc port_slack {name side} {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
   } else {
-    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack]
   }
   if {![llength $paths]} {
     return none
@@ -339,7 +478,8 @@ proc port_slack {name side} {
 # Model minus block, port by port. clk and hclk have no common period, and
 # their crossings are bounded inside the block.
 suppress_msg 1010
-set table [open $check_dir/port_slack.txt w]
+set table [open $check_dir/port_slack_${mode}_$corner.txt w]
+puts $table "# $mode mode at [string toupper $corner]: port slack of the top level with the models against the block's own (ps)"
 puts $table [format "%-20s %-6s %9s %9s %7s %9s %9s %7s" port dir "setup blk" model diff "hold blk" model diff]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -368,7 +508,11 @@ foreach port $ports {
       continue
     }
     set difference [expr {$model - $block}]
-    dict lappend differences "[dict get $direction_of $port] $check" [list $difference $port]
+    set group "[dict get $direction_of $port] $check"
+    if {$port eq "rst_n"} {
+      set group "rst_n bound"
+    }
+    dict lappend differences $group [list $difference $port]
     append row [format " %9.2f %9.2f %+7.2f" $block $model $difference]
   }
   puts $table $row
@@ -377,12 +521,10 @@ close $table
 check port_paths [expr {![llength $unmatched]}] \
   "[llength $unmatched] ports timed on one side only [lrange $unmatched 0 4]"
 
-# The model leaves out the 5% derates on the block's own tree and paths, so
-# its slack may be up to 5% of a tree and a period (about 75 ps at SS) more
-# optimistic than the block's. Setup at every port and hold at the inputs
-# are held to 10% of the clk period. Its clock-to-output arcs are the late
-# ones only, so hold at the outputs is reported and not judged.
-set tolerance [expr {0.10 * [get_property [get_clocks clk] period]}]
+# Each port check may read at most 2 ps more slack in the model than in the
+# block (optimistic) and at most 20 ps less (pessimistic).
+set optimistic 2.0
+set pessimistic 20.0
 set beyond {}
 foreach key [lsort [dict keys $differences]] {
   set values [lsort -real -index 0 [dict get $differences $key]]
@@ -391,19 +533,17 @@ foreach key [lsort [dict keys $differences]] {
   set total 0.0
   foreach value $values {
     set total [expr {$total + [lindex $value 0]}]
-    if {$key ne "output hold" && abs([lindex $value 0]) > $tolerance} {
+    if {[lindex $value 0] > $optimistic || [lindex $value 0] < -$pessimistic} {
       lappend beyond "$key [lindex $value 1] [format %+.1f [lindex $value 0]]"
     }
   }
-  puts [format "report: %-13s %4d ports, model minus block %+7.1f to %+7.1f ps (mean %+6.1f), least at %s, greatest at %s" \
-    $key [llength $values] [lindex $least 0] [lindex $greatest 0] [expr {$total / [llength $values]}] \
-    [lindex $least 1] [lindex $greatest 1]]
+  puts [format "report: %s %s %-13s %4d ports, model minus block %+7.2f to %+7.2f ps (mean %+6.2f), least at %s, greatest at %s" \
+    $mode [string toupper $corner] $key [llength $values] [lindex $least 0] [lindex $greatest 0] \
+    [expr {$total / [llength $values]}] [lindex $least 1] [lindex $greatest 1]]
 }
-check model_timing [expr {[dict size $differences] == 4 && ![llength $beyond]}] \
-  [format "%d port checks beyond %.1f ps %s" [llength $beyond] $tolerance [lrange $beyond 0 4]]
-
-if {$failures} {
-  puts "views check: $failures failed"
-  exit 1
-}
-puts "views check: all passed"
+set groups {"input setup" "input hold" "output setup" "output hold"}
+set present [llength [lmap group $groups {expr {[dict exists $differences $group] ? 1 : [continue]}}]]
+check model_timing [expr {$present == 4 && ![llength $beyond]}] \
+  [format "%d of 4 groups timed; %d port checks more than %.0f ps optimistic or %.0f ps pessimistic %s" \
+    $present [llength $beyond] $optimistic $pessimistic [lrange $beyond 0 4]]
+finish
