@@ -43,7 +43,7 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supply.v &: $(VIE
 # their own: with several corners loaded, the early arcs would take the
 # slow corner's delays.
 $(VIEWS)/$(DESIGN)_%_late.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS_DATABASE) constraints/func.sdc constraints/shift.sdc \
-  flow/views_model.tcl flow/report_stage.tcl $(SETUP)
+  flow/views_model.tcl flow/views_timing.tcl flow/report_stage.tcl $(SETUP)
 	mkdir -p $(@D)
 	$(VIEWS_ENV) VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
 	  $(TIME) -o $(@D)/model_$*.time $(VIEWS_OPENROAD) -log $(@D)/model_$*.log flow/views_model.tcl > /dev/null
@@ -61,7 +61,7 @@ $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spe
 # The block's own slack at each port in one mode at one corner, which the
 # check compares the models and the constraint views with
 $(VIEWS)/block_ports_%.txt: $(VIEWS_DATABASE) constraints/func.sdc constraints/shift.sdc flow/views_ports.tcl \
-  flow/report_stage.tcl $(SETUP)
+  flow/views_timing.tcl flow/report_stage.tcl $(SETUP)
 	mkdir -p $(@D)
 	$(VIEWS_ENV) VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
 	  $(TIME) -o $(@D)/ports_$*.time $(VIEWS_OPENROAD) -log $(@D)/ports_$*.log flow/views_ports.tcl > /dev/null
@@ -72,7 +72,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/block_ports_%.txt constraints/func.sdc constr
 	tclsh flow/views_sdc.tcl $(call case_mode,$*) $(call case_corner,$*) $(VIEWS)
 
 # The same slack, read with the constraint view in place of the block's own
-$(VIEWS)/view_ports_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS_DATABASE) flow/views_ports.tcl flow/report_stage.tcl $(SETUP)
+$(VIEWS)/view_ports_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS_DATABASE) flow/views_ports.tcl flow/views_timing.tcl flow/report_stage.tcl $(SETUP)
 	$(VIEWS_ENV) VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
 	  VIEWS_SDC=$(VIEWS)/$(DESIGN)_$*.sdc VIEWS_PORTS=$@ \
 	  $(TIME) -o $(@D)/view_ports_$*.time $(VIEWS_OPENROAD) -log $(@D)/view_ports_$*.log flow/views_ports.tcl > /dev/null

@@ -9,6 +9,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] views_timing.tcl]
 
 set from_dir [file normalize $::env(VIEWS_FROM)]
 set views_dir [file normalize $::env(VIEWS_DIR)]
