@@ -364,6 +364,22 @@ clock pin of ``u_win_l1_b`` to the register ``u_sequencer.current_valid``,
 and at FF from the clock pin of ``u_dec_l0`` to the register
 ``shadow_rate[78]``.
 
+The timing models count every arc from the ``clk`` and ``hclk`` pins and
+hold the trees and their 5% derates, so a top level applies no derate to
+them and adds only its own latency up to the pins (see Views for how to
+read the late and early models). They take the edge as the chip's driver
+delivers it into the pin's capacitance (3.71 fF on ``clk``). With the
+specification's driving cell that share is the following, and the models
+do not hold it:
+
+======  =====================  =====================
+corner  ``clk`` early, late    ``hclk`` early, late
+======  =====================  =====================
+SS      12.70, 14.04 ps        11.14, 12.31 ps
+TT      8.32, 9.19 ps          7.37, 8.14 ps
+FF      5.84, 6.46 ps          5.19, 5.73 ps
+======  =====================  =====================
+
 Resets
 ------
 
@@ -418,6 +434,26 @@ An output may change right after the edge, so a partner's own hold time must
 be met by its wire and clock. The budgets are the specification's limits
 (``signoff/fragaria_mmvd.limits.toml``, ``[[timing.port]]``), written into
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+The block's own constraints find the register nearest the mean arrival when
+they are read, with a helper of the sign-off tool, and each corner can pick
+another. The constraint views under ``views/`` name the register instead,
+one file for each mode and corner, so they read no other file and give the
+same slack at every port (``make views-check``). Both modes pick the same
+registers:
+
+======  =====================================================  ===========================
+corner  ``clk`` reference register                             ``hclk`` reference register
+======  =====================================================  ===========================
+SS      ``g_lane[0].u_lane.g_difference[1].early[1]$_DFF_P_``  ``lambda1[4]$_DFFE_PP_``
+TT      ``u_window_writer.beat_samples[227]$_DFFE_PP_``        ``rate0[1]$_DFFE_PP_``
+FF      ``g_lane[4].u_lane.head1[47]$_DFF_P_``                 ``rate1[55]$_DFFE_PP_``
+======  =====================================================  ===========================
+
+Their clock arrives at SS 413.0 ps (early) to 475.9 ps (late) after the
+edge at our ``clk`` pin, and 79.0 to 93.7 ps on ``hclk``. The timing models
+count every arc from the clock pin instead, so a top level that reads them
+needs no reference register.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -591,16 +627,18 @@ parasitics and the GDS are built, not committed.
      - Abstract for placement and chip routing. It is read after the kit's
        technology LEF and gives the outline, every pin with its layer and
        position, and the M9 straps as ``VDD`` and ``VSS`` pins.
-   * - ``views/fragaria_mmvd_ss.lib``, ``views/fragaria_mmvd_tt.lib``,
-       ``views/fragaria_mmvd_ff.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C), written from the routed block, so their arcs run from
-       the ``clk`` and ``hclk`` pins with the trees inside. The SRAMs inside
-       them rest on typical views.
-   * - ``views/fragaria_mmvd_func.sdc``, ``views/fragaria_mmvd_shift.sdc``
-     - The block's constraints in each mode, for timing the block on its
-       own with its netlist and parasitics, and as the record of the port
-       budgets above.
+   * - ``views/fragaria_mmvd_MODE_CORNER_late.lib``
+     - Timing model for max delays (setup) in mode ``func`` or ``shift`` at
+       corner ``ss`` (0.63 V, 100 C), ``tt`` (0.7 V, 25 C) or ``ff``
+       (0.77 V, 0 C). Its clock-to-output arcs are the late arrivals.
+   * - ``views/fragaria_mmvd_MODE_CORNER_early.lib``
+     - The same model for min delays (hold). Its clock-to-output arcs are the
+       early arrivals, and its setup and hold arcs equal the late model's.
+   * - ``views/fragaria_mmvd_MODE_CORNER.sdc``
+     - The block's constraints in each mode, written for each corner, for
+       timing the block on its own with its netlist and parasitics. Each
+       reads no other file and names the register that its port budgets
+       count from at that corner (see Port budgets).
    * - Verilog netlist, with and without supply pins (``build/views/``)
      - The version without supply pins is for simulation and timing, the
        one with ``VDD`` and ``VSS`` on every cell for the chip's
@@ -614,6 +652,51 @@ parasitics and the GDS are built, not committed.
        have no layout in the kit and stay empty cells, which the chip's
        merge must fill.
 
+The models are written from the routed block, so their arcs run from the
+``clk`` and ``hclk`` pins with the trees inside, and the SRAMs inside them
+rest on typical views. A top level reads both models of a corner, the late
+one for max and the early one for min delays, in a corner of its own::
+
+   define_corners ss ff
+   read_liberty -corner ss -max views/fragaria_mmvd_func_ss_late.lib
+   read_liberty -corner ss -min views/fragaria_mmvd_func_ss_early.lib
+   read_liberty -corner ff -max views/fragaria_mmvd_func_ff_late.lib
+   read_liberty -corner ff -min views/fragaria_mmvd_func_ff_early.lib
+
+The two files of a pair hold the same cell with the same arcs, so read
+both. With only the late model, a hold check on an output reads the late
+arrival, which lies up to 456 ps after the early one at SS and 224 ps at FF
+(``hrdata[1]`` at 5.76 fF in the delivered models). The shift mode has models of its own, because the
+functional ones hold ``scan_en`` and ``test_mode`` at 0 and carry no arc
+from ``scan_in`` or ``scan_en``. Time scan chains between instances
+(``scan_out`` of one into ``scan_in`` of the next) with the shift models at
+FF.
+
+The models already carry the block's 5% on-chip variation and the SRAMs'
+10%: every latency and delay inside them was measured with the block's own
+derates. Apply no derate to their arcs, or the block's paths are derated
+twice. A chip SDC with global derates must reset them on the model::
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fragaria_mmvd]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fragaria_mmvd]
+
+Clock uncertainty is not in the models, so the chip's own uncertainty
+applies at their clock pins. Each arc counts from the clock pin as the chip
+drives it, so the chip's tree latency to the pin adds to the arcs. The
+input arcs carry the port net inside the block (up to 67 um of wire from
+``command_valid`` to its first cell) and leave out the driver's delay into
+the pin's capacitance, which the chip times itself. An output pin has no
+capacitance of its own in the model, because its clock-to-output tables
+already hold the block's port net. The clock pins also carry the block's
+tree latency as ``min_clock_tree_path`` and ``max_clock_tree_path``, which
+clock-tree tools read to balance the chip's tree and timing does not add.
+
+The models and constraint views are checked by ``make views-check``
+(``runs/views.rst``): at every port, corner and mode, the slack of a top
+level with one instance of the models lies within 2 ps above and 20 ps
+below the block's own, and each constraint view gives the block's own
+slack at every port.
+
 Known limits
 ------------
 
@@ -621,10 +704,11 @@ The SRAM macros have only typical timing and power views. Their timing is
 derated by 10% at every corner, and every figure that rests on them (the
 timing of their paths, the block power and the drop) is an estimate.
 
-The timing models carry only late clock-to-output arcs, so their hold at
-the outputs is optimistic, by up to 381.7 ps (``hrdata[0]``) in the
-check of the delivered views (``runs/views.rst``). Hold at the block's outputs
-must be timed with the netlist and SPEF, not with the models.
+The models' setup and hold arcs are scalars, measured with the
+specification's driving cell (``BUFx2_ASAP7_75t_R``) at every input and its
+loads at the outputs (tables over the load). A much slower input edge than
+that cell gives at the pin moves the block's first stage, which the models
+do not follow.
 
 The bench has known gaps (README, Status). Two mutants survive it with a
 proof that they change no output (the fine source's shift select and the

@@ -1,8 +1,177 @@
 Hand-off views
 ==============
 
-Views of the recovered block
-----------------------------
+Release 1.1 views
+-----------------
+
+The release 1.0 models were written by OpenROAD's ``write_timing_model``,
+and their port checks read more slack than the block's own analysis at
+every port (SS, functional mode, ``make views-check`` on the recovered
+block): input setup by up to 73.8 ps, input hold by 41.8 ps, output setup by
+14.5 ps and output hold by 381.7 ps. The check let that through, because it
+allowed 94.3 ps and did not judge output hold. The constraint views sourced
+the sign-off tool's helper from its installation.
+
+Causes
+~~~~~~
+
+Reading the writer (OpenSTA's ``MakeTimingModel``) and timing the models
+in a top level against the block, port by port, gave five causes:
+
+- The writer moves the design's timing derates aside while it measures, so
+  none of the block's 5% on-chip variation (10% on the SRAMs) was in the
+  arcs. That was most of the input and output setup error.
+- It keeps the late arrival only for each clock-to-output arc, so a top
+  level's hold check on an output read the late arrival. That was the
+  output hold error, up to 456 ps at SS (``hrdata[1]``, late minus early).
+- It gives an output pin the capacitance of the block's own port net,
+  which the parent then adds to its load, while the delay tables already
+  hold that net. On ``result_data``, whose port nets run up to 22 fF, the
+  parent read the arcs at about 27 fF instead of 5.
+- Input arcs counted from the pin after the driving cell and the port net,
+  while the parent times its driver into the pin's capacitance as a lumped
+  load. The wire inside the block was lost (``command_valid`` runs 67 um to
+  its first cell), up to 6.9 ps of setup at SS.
+- The clock pins have the same split. At SS the block's ``clk`` reaches its
+  first cell 12.4 ps (early) to 14.8 ps (late) after the edge, of which the
+  parent's driver into the pin gives 12.7 to 14.0 ps; every arc counts from
+  the latter.
+
+What changed
+~~~~~~~~~~~~
+
+``flow/views_model.tcl`` keeps the stock writer's header, pins and clock
+pins, and measures every data pin's arcs itself in the mode's sign-off
+constraints with their derates, one mode and one corner in a session. Input
+setup is the data delay plus the library margin less the register's early
+clock latency, hold the late latency plus the margin less the early data
+delay, and ``rst_n``'s bound keeps its data delay and margin, since the
+parent keeps that ``set_max_delay -ignore_clock_latency``. Each input net is
+then made lumped at the pin's capacitance (``sta::set_pi_model`` and
+``sta::set_elmore``), and the arrival at its loads gives the parent's share,
+which comes off every arc. Clock-to-output arcs are the late arrival in the
+late model and the early one in the early model, as tables over seven
+loads (the SPEF is read again after each ``set_load``, since OpenSTA times a
+load set after it wrongly), and output pins have no capacitance. No number
+is adjusted after it is written. Both modes have models, because the
+functional constraints hold ``scan_en`` at 0 and leave no arc on
+``scan_in`` or ``scan_en``.
+
+``flow/views_sdc.tcl`` writes a constraint view for each mode and corner.
+The register that the port budgets count from differs between corners, so
+each view names the one that the block's own constraints chose at its
+corner, and it propagates the clocks itself. Nothing else of the mode's
+constraints changes.
+
+``make views-check`` now runs nine sessions: the LEF, the models of each
+mode at each corner in a top level (the late one read with ``-max``, the
+early one with ``-min``, no derate on the model cell) against the block's
+own port slack, within 2 ps more and 20 ps less, output hold and
+``rst_n``'s bound included, and each mode's constraint views, which must
+read no other file and give the block's own slack at every port (within
+0.01 ps), each in a session of its own. ``make views-check-faults`` checks
+the delivered views unbroken first and then six broken copies made from
+them.
+
+Trial on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the writer, with the derates and both sides but
+without the lumped nets or the output capacitance, ran on the routed block
+of the from-empty build (``build/final``); SS, functional mode, model minus
+block::
+
+   input hold     -4.40 to  +1.66 ps
+   input setup    +0.31 to  +6.90 ps    (command_valid)
+   output hold    +0.70 to +71.63 ps    (result_data[9])
+   output setup -102.51 to  +0.21 ps    (result_data[50])
+
+With the lumped nets and no output capacitance the same trial came within
+0.31 ps in every group at SS and FF, and the constraint views matched to
+0.000 ps.
+
+Release views
+~~~~~~~~~~~~~
+
+The views were built from the leakage-recovery ECO's database in the build
+folder that started empty (``runs/release.rst``), by ``make -j 6 views
+views-check`` at commit 1796626, 1,231 s on 2 threads a session. Every
+check passed. Model minus block, ps, by mode and corner::
+
+   mode  corner  input setup     input hold      output setup    output hold     rst_n
+   func  SS      -0.01 to +0.00  +0.00 to +0.01  -0.18 to +0.15  -0.33 to +0.21  +0.00
+   func  TT      +0.00 to +0.01  -0.01 to +0.00  -0.22 to +0.22  -0.21 to +0.27  +0.00
+   func  FF      +0.00 to +0.01  -0.01 to +0.00  -0.09 to +0.09  -0.16 to +0.12  +0.00
+   shift SS      -0.01 to +0.00  +0.00 to +0.01  -0.18 to +0.06  -0.33 to +0.21  none
+   shift TT      +0.00 to +0.01  -0.01 to +0.00  -0.22 to +0.22  -0.21 to +0.27  none
+   shift FF      +0.00 to +0.01  -0.01 to +0.00  -0.09 to +0.09  -0.16 to +0.12  none
+
+Each row covers 485 inputs (486 in shift, with ``scan_en``) and 109
+outputs; ``rst_n`` is held at 1 in shift. The output groups keep a
+fraction of a ps, from the load axis of the tables. The constraint views
+gave 4,236 port checks for each mode at three corners with a largest
+difference of 0.000 ps. Per session: 724 to 783 s for a model pair, 185 to
+208 s for the block's own port slack and 171 to 192 s for the slack under a
+constraint view.
+
+The registers that the budgets count from, as the constraint views name
+them::
+
+   corner  clk                                                  hclk
+   SS      g_lane[0].u_lane.g_difference[1].early[1]$_DFF_P_    lambda1[4]$_DFFE_PP_
+   TT      u_window_writer.beat_samples[227]$_DFFE_PP_          rate0[1]$_DFFE_PP_
+   FF      g_lane[4].u_lane.head1[47]$_DFF_P_                   rate1[55]$_DFFE_PP_
+
+``make views-check-faults`` (33 s)::
+
+   control_layout_-: the delivered views pass
+   control_model_func_ss: the delivered views pass
+   control_model_func_ff: the delivered views pass
+   control_constraints_func: the delivered views pass
+   optimistic_input: check: model_timing FAIL ... {input setup command_valid +5.0}
+   early_arc_late: check: model_timing FAIL ... {output hold hrdata[0] +219.8}
+   outside_file: check: sdc_alone_ss FAIL ... {43: source} {43: path /opt/signoff/sdc.tcl}
+   moved_pin: check: lef_edges FAIL ... {window_valid: M7 south, planned north on M5 M7}
+   missing_pin: check: lef_pins FAIL, 707 signal pins for 708 ports; missing 1 hresp
+   fast_model: check: model_timing FAIL ... 1153 port checks ...
+
+The files (``build/views/sizes.txt`` and ``sha256sums.txt``; the GDS,
+netlists and SPEF stay build outputs)::
+
+   fragaria_mmvd.gds                 148,380,738  020f153cd72cee6347805b086bf9d71931ffe070a2d5aff9398813744791a4f5
+   fragaria_mmvd.lef                     115,745  d1a44a6e5b1bd6940f58c2d5f697fbb5f45740ff7605a030b9a8fb1c50b77a7a
+   fragaria_mmvd.v                    35,635,422  8713fae9ad1fc70e5ceb3b8e63463d639f08f1817ee748e95a5d976ff5385b32
+   fragaria_mmvd_supply.v             53,267,082  06012f26b23d305bcbea19cf4526929e744b4920b36f535222473b091d8e175e
+   fragaria_mmvd_func_ss_late.lib        411,920  516d8cb4a2411049632fe34bb15739458be528e037ca64e33d145ed0a3e177be
+   fragaria_mmvd_func_ss_early.lib       411,865  b2c7fcf7623e5cdb915502a4199b736d4bfcf236fc399d1d326b193702b2a6c8
+   fragaria_mmvd_func_tt_late.lib        411,689  96dc92d2b23dc2aba1b4477a317cfccf1110aad37b5b7ea80255c054374620a4
+   fragaria_mmvd_func_tt_early.lib       411,691  4fbea86eaa3e83f71bdb2fc6e75ce81f131cf2ee716c955ab769b08398691ce6
+   fragaria_mmvd_func_ff_late.lib        411,374  b252a30e1bb259d24e34678be55ac0b4ae9fa38786d61c491bda23495a48b9df
+   fragaria_mmvd_func_ff_early.lib       411,371  48245030313489b3c443165c60aa3a0de5d70658a3df0f650602fba4a9b46f8c
+   fragaria_mmvd_shift_ss_late.lib       412,539  78cdacc3d60fb10547e89aa4e88910c044b0c7ae3f75015a3c43c6e671731eda
+   fragaria_mmvd_shift_ss_early.lib      412,495  18924eb31ee99ca77c1e09a616631d8bca5e61e1ecfe3fb61aee7ca7eb0718c7
+   fragaria_mmvd_shift_tt_late.lib       412,318  69a8da68513f4fed5049101ef4dec1c6222db8926eff2dbd73a30f6066136879
+   fragaria_mmvd_shift_tt_early.lib      412,320  704badd31e9f6867e4d48429655e26da6ff9f7103d3327ea809b2e1ec8b32a2b
+   fragaria_mmvd_shift_ff_late.lib       412,095  cf4903bee68996f7ffa621db4cd2cb9169f5c98dfe1662aad241eb483597f9d5
+   fragaria_mmvd_shift_ff_early.lib      412,092  014124badf3d2743ecad84e79feb165174075bc001cc787adb10c938edd13a79
+   fragaria_mmvd_ss.spef             139,571,203  229e41f3a965c36dac5c26cc68949459ef79bca63891330ad3889a61ffb541cc
+   fragaria_mmvd_func_ss.sdc               6,250  17cf16823ae88038254af69b85e93b2510d47d672b90033fc94914b756e8210c
+   fragaria_mmvd_func_tt.sdc               6,242  839d8f0e574afd4402a31a086f27309553453615eca471e71ae22145a3522cbc
+   fragaria_mmvd_func_ff.sdc               6,234  e6f2d0dc02092610f5f0711675b0e080a45c7906d03e8c5fea14e0f74355da8c
+   fragaria_mmvd_shift_ss.sdc              5,038  a5d054a112f0e0001f54df600307611d0fda140c1aacdd2d95249cddd5b91651
+   fragaria_mmvd_shift_tt.sdc              5,030  715554a9f8a64c60a7b7ea41048f87b55182651b0ebeb4b11af841973702530a
+   fragaria_mmvd_shift_ff.sdc              5,022  20986c11e7f23dd1c3a846864dd416457fddac890e3d517b3fa68c134e03d585
+
+The LEF and both netlists are byte for byte those of release 1.0, so the
+block is the same. The SPEF differs from 1.0's by one byte, in its
+``*DATE`` line, and the GDS differs in its sum; its content was not
+compared with 1.0's, whose build is gone, and sign-off's ``drc`` and
+``lvs`` judge this one.
+Not checked: the models' behaviour at slews far from the driving cell's,
+and any STA other than OpenSTA reading them.
+
+Release 1.0 views of the recovered block
+----------------------------------------
 
 ``make views views-check`` built the release views from the leakage-recovery
 ECO's database on the closed block (``build/leakage``, third pass, clean
