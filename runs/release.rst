@@ -60,3 +60,30 @@ again. That run was stopped within a minute, before it wrote a database
 as released, every stage's stamp went back to the inputs it was made from
 (``flow/stamps.py``), and the same folder went on from the views, which no
 stage before them reads.
+
+Views and sign-off
+------------------
+
+In that folder ``make -j 6 views views-check`` at 1796626 built and checked
+the views in 1,231 s (``runs/views.rst``), and they were committed at
+e48e9e7. Pulled to e48e9e7, the folder ran both sign-off targets side by
+side, each as a whole run with the release bars:
+
+===============================================  ===========  ========  ===========  ====================================
+run                                              verdict      time      peak memory  figures
+===============================================  ===========  ========  ===========  ====================================
+``make signoff SIGNOFF_ARGS=--release``          SIGNOFF      2,724 s   10.3 GB      setup +4.6 ps SS, hold +5.4 ps FF,
+                                                 PASS, 31                            drop 2.39%, 87,852 cells, 76.08 mW;
+                                                                                     faults 6 of 6, every own check
+                                                                                     passed
+``make signoff-leakage SIGNOFF_ARGS=--release``  SIGNOFF      1,520 s   13.5 GB      setup +7.4 ps SS, hold +7.2 ps FF,
+                                                 PASS, 31                            drop 2.36%, leakage 0.9380 mW,
+                                                                                     frozen 0 changes
+===============================================  ===========  ========  ===========  ====================================
+
+``rebuilt`` passed 19 of 19 in both (LEF, 12 models, 6 constraint views),
+and ``record`` 17 of 17 against ``runs/signoff.csv``, so the figures are
+release 1.0's. From the empty folder to both verdicts the build took about
+2 h 20 min of stages, 21 minutes of views and 45 minutes of sign-off, in
+separate make invocations (one for the stages, one for the views, one for
+each sign-off target), not one.
