@@ -15,13 +15,18 @@ ci: ci-rules
 	$(MAKE) -j 2 ci-function ci-layout
 
 # Dry run of both sign-off targets from an empty build folder: a copy of the
-# checkout's tracked files, without build/, in which make -n fails on any
+# checkout's tracked files (every file outside a git work tree), without
+# build/, in which make -n fails on any
 # file that a rule needs and no rule makes. It runs no stage.
 RULES_DIR := $(BUILD)/ci_rules
 ci-rules:
 	rm -rf $(RULES_DIR)
 	mkdir -p $(RULES_DIR)/tree
-	git ls-files | grep -v '^build$$' | tar -c -T - | tar -x -C $(RULES_DIR)/tree
+	if git -c safe.directory='*' rev-parse --is-inside-work-tree > /dev/null 2>&1; then \
+	  git -c safe.directory='*' ls-files | grep -v '^build$$' | tar -c -T -; \
+	else \
+	  tar -c --exclude=./build --exclude=./.git .; \
+	fi | tar -x -C $(RULES_DIR)/tree
 	test ! -e $(RULES_DIR)/tree/build
 	$(MAKE) -C $(RULES_DIR)/tree -n signoff signoff-leakage > $(RULES_DIR)/dry_run.txt 2>&1 \
 	  || { tail -3 $(RULES_DIR)/dry_run.txt; echo "ci-rules: FAIL, see $(RULES_DIR)/dry_run.txt"; exit 1; }
