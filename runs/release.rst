@@ -87,3 +87,21 @@ release 1.0's. From the empty folder to both verdicts the build took about
 2 h 20 min of stages, 21 minutes of views and 45 minutes of sign-off, in
 separate make invocations (one for the stages, one for the views, one for
 each sign-off target), not one.
+
+One invocation
+~~~~~~~~~~~~~~
+
+A second fresh clone at 195dc49 (the configuration, flow and views of
+e48e9e7) with a new, empty build folder ran ``make -j 3 signoff
+signoff-leakage SIGNOFF_ARGS=--release`` once. It built every stage, the
+views and both sign-off runs and the own checks in 15,211 s (4 h 14 min),
+19.9 GB at most, and exited 0:
+
+- ``fragaria_mmvd``: SIGNOFF PASS, 31 passed (frozen, antenna, levels not
+  applicable); setup +4.6 ps at SS, hold +5.4 ps, drop 2.39%, 87,852 cells.
+- ``fragaria_mmvd_leakage``: SIGNOFF PASS, 31 passed (antenna, levels,
+  faults not applicable); setup +7.4 ps, hold +7.2 ps, drop 2.36%, leakage
+  0.9380 mW.
+- own checks: SCAN PASS, RESET PASS (RTL and netlist), both bounds, ``vt``,
+  ``port-regs``, ``views-check`` (9 of 9 parts) and ``views-check-faults``
+  (4 controls pass, 6 broken views fail as they must).
