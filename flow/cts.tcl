@@ -98,8 +98,8 @@ set clk_net [$block findNet clk]
 # the BUFx12's 5.5 uW at 11.7 registers.
 set leaf_size 16
 set mid_size 8
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
-set mid_master [$db findMaster BUFx12_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set mid_master [$db findMaster BUFx12_ASAP7_75t_SL]
 
 proc inst_center {inst} {
   return [box_center [$inst getBBox]]
@@ -220,14 +220,14 @@ proc region_of {x} {
 # (one half and one quarter of a region width apart) from the hub.
 set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set hub_y $middle_y
-set tap_master [$db findMaster BUFx24_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
 
 # Trunk from the pin: a driver beside the pin, then east along the pin's
 # row and south to the hub, cut into equal segments no longer than the
 # pitch, with the hub buffer as the last stage. An optimally repeated wire
 # at SS uses BUFx12f every 133 um on M5 and every 200 um on M7
 # (runs/clock_tree.rst, The floor); the trunk is routed on both.
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set trunk_pitch 140
 set clk_port [lindex [$clk_net getBTerms] 0]
 lassign [box_center [$clk_port getBBox]] pin_x pin_y
@@ -269,8 +269,8 @@ set copy_minimum $leaf_size
 # buffer, which took another 37 ps; an ICGx5 drives seven BUFx12 mids in
 # about the time of the two. The registers on clk itself get a BUFx12 in
 # the gate's place.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
-set gate_stand_in [$db findMaster BUFx12_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set gate_stand_in [$db findMaster BUFx12_ASAP7_75t_SL]
 foreach gate [concat $gates [list free]] {
   if {$gate eq "free"} {
     set pins $free_pins
@@ -369,6 +369,150 @@ stage_time cts "clock trees" $start
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance. Routed, the scripted tree's branches (a clock gate copy with its
+# mids and leaves) reached their registers at means from 303.5 to 361.7 ps
+# at SS, while inside a branch the registers spread by 25 ps at most
+# (runs/clock_tree.rst, The routed tree): the spread came from unequal
+# loads and wires above the mids. The stage's placement estimates do not
+# rank the branches as the router does (region 1 was 22 ps later at global
+# route than at placement, against the other regions), so the tree is
+# routed globally here and each branch head (gate copy or stand-in) and then
+# each mid buffer is resized a step at a time towards the mean arrival of
+# all registers. Heads and mids only move along these ladders.
+set start [clock milliseconds]
+set head_ladders [dict create \
+  ICG [lmap size {1 2 3 4 5} {string cat ICGx${size}_ASAP7_75t_SL}] \
+  BUF [lmap size {2 3 4f 6f 8 10 12 12f 16f} {string cat BUFx${size}_ASAP7_75t_SL}]]
+set mid_ladder [lmap size {2 3 4f 6f 8 10 12 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
+set balance_step 6.0
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The instance that drives a net
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: [$net getName] has no driving cell"
+}
+
+# Registers of clk by mid buffer, and the mids of each head, from the names
+# that the tree above gave its cells
+set mid_of_leaf {}
+set head_of_mid {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name]} {
+    dict set mid_of_leaf [[[$inst findITerm Y] getNet] getName] \
+      [[net_driver_inst [[$inst findITerm A] getNet]] getName]
+  } elseif {[string match clkbuf_mid_* $name]} {
+    dict set head_of_mid $name [[net_driver_inst [[$inst findITerm A] getNet]] getName]
+  }
+}
+
+proc step_master {inst ladder direction} {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $ladder $master]
+  if {$index < 0} {
+    error "cts: [$inst getName] is a $master, which its ladder does not hold"
+  }
+  set next [expr {$index + $direction}]
+  if {$next < 0 || $next >= [llength $ladder]} {
+    return 0
+  }
+  replace_cell [$inst getName] [lindex $ladder $next]
+  return 1
+}
+
+# Mean arrival (ps, SS) of clk's registers, by mid buffer and by head
+proc branch_arrivals {} {
+  global mid_of_leaf head_of_mid
+  set by_mid {}
+  set by_head {}
+  set all {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    lappend all $time
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {![dict exists $mid_of_leaf $leaf]} {
+      error "cts: [get_full_name $pin] is on $leaf, which is no leaf of the tree"
+    }
+    set mid [dict get $mid_of_leaf $leaf]
+    dict lappend by_mid $mid $time
+    dict lappend by_head [dict get $head_of_mid $mid] $time
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  return [list [average $all] $spread \
+    [dict map {key times} $by_head {average $times}] \
+    [dict map {key times} $by_mid {average $times}]]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -allow_congestion
+
+# A resized cell's nets lose their global-route parasitics, so they are
+# estimated again from the routes before each measurement. The heads' and
+# mids' cells of the round with the least spread are kept.
+proc tree_masters {} {
+  global head_of_mid
+  set masters {}
+  dict for {mid head} $head_of_mid {
+    foreach name [list $mid $head] {
+      dict set masters $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    }
+  }
+  return $masters
+}
+set best_spread ""
+foreach {level rounds} {head 5 mid 3 final 1} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    lassign [branch_arrivals] mean spread head_means mid_means
+    if {$best_spread eq "" || $spread < $best_spread} {
+      set best_spread $spread
+      set best_masters [tree_masters]
+    }
+    if {$level eq "final"} {
+      break
+    }
+    set moved 0
+    dict for {name branch_mean} [expr {$level eq "head" ? $head_means : $mid_means}] {
+      set error [expr {$branch_mean - $mean}]
+      if {abs($error) < $balance_step} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$level eq "head"} {
+        set ladder [dict get $head_ladders [string range [[$inst getMaster] getName] 0 2]]
+      } else {
+        set ladder $mid_ladder
+      }
+      # a late branch gets a stronger cell, an early one a weaker one
+      incr moved [step_master $inst $ladder [expr {$error > 0 ? 1 : -1}]]
+    }
+    puts [format "cts: balance, %s round %d: mean %.1f ps, spread %.1f ps at global route; %d resized" \
+      $level $round $mean $spread $moved]
+  }
+}
+dict for {name master} $best_masters {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} {
+    replace_cell $name $master
+  }
+}
+estimate_parasitics -global_routing
+lassign [branch_arrivals] mean spread
+puts [format "cts: balanced: mean %.1f ps, spread %.1f ps at global route" $mean $spread]
+detailed_placement
+estimate_parasitics -placement
+stage_time cts "balance" $start
+
 # Arrival (ps, midway between early and late) of a rising clock at a pin at the slow corner
 proc slow_arrival {pin clock} {
   sta::worst_slack_cmd max
@@ -391,10 +535,17 @@ proc pin_name {iterm} {
 }
 
 # Free (ungated) nets of a clock, each with its driver's place and arrival
+# On clk only the region taps serve: with the faster tree, the trunk and
+# half nets met the east macros' targets, and a 270 um branch from the
+# trunk to u_win_l1_b loaded every register's path (trial at the clock-tree
+# stage, runs/clock_tree.rst).
 proc clock_taps {clock} {
   set taps {}
   foreach net [clock_tree_nets [[ord::get_db_block] findNet $clock] 0] {
     set driver [net_driver $net]
+    if {$clock eq "clk" && ![string match clknet_tap_* [$net getName]]} {
+      continue
+    }
     if {$driver ne ""} {
       lappend taps [list $net {*}[box_center [[$driver getInst] getBBox]] [slow_arrival [pin_name $driver] $clock]]
     }
@@ -415,7 +566,7 @@ set macro_lead 60
 set buffer_delay 35
 set wire_delay_per_um 0.65
 set tap_reach 25
-set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 set macro_buffers {}
 foreach {name clock} $macro_clocks {

@@ -147,6 +147,9 @@ t4, M5-M7  t4 with clocks on M5 to M7                          413.3       97.5 
 t5         t4 with groups split past a span limit              417.2       107.2       n/a       8.94
 t6         t4 with ICGx8DC and BUFx12f mids and leaves         396.7       98.0        440.4     10.42
 t7         33c6112 with clk's own registers in every region     411.9       92.0        395.3     n/a
+t8         t7 with every tree cell SLVT                         354.5       74.6        344.8     9.39
+t9         t8 with branch heads and mids resized at global      353.9       92.6        337.3     9.36
+           route towards the mean arrival
 =========  ==================================================  ==========  ==========  ========  =========
 
 In t1 the tree builder saw the trunk's end as the clock's root and then
@@ -155,6 +158,29 @@ balanced its gated branches with 38 delay buffers, so the hand trunk cost
 branch spread 141 ps. In t6 the global router detoured the hub and half
 nets (57 and 36 ps of wire against 16 and 7 in t4), spread 178.9 ps. t4
 with clocks on M5 to M7 was taken.
+
+t8 and t9 ran on the placement of the 33c6112 build. In t8 every cell of
+``clk``'s tree is SLVT (trunk, hub, halves, taps, gate copies, stand-ins,
+mids, leaves and the SRAMs' buffers): the mean fell by 57 ps at the stage
+and 50 ps at global route against t7, for 1.1 mW more in the estimate. The
+tree adds about 900 cells to the block's SLVT share (6.9% to 8.0%, against
+the cap of 35%). At global route the spread was 95.1 ps, with the branches'
+means from 298.7 to 381.0 ps: region 1's branches were late, the half net
+to its tap ran 22 ps of wire where region 0's ran 7 ps, and the faster tree
+let the east SRAMs' buffers hang on the trunk, 270 um from ``u_win_l1_b``.
+t9 adds the balance step (``flow/cts.tcl``, Balance): the design is routed
+globally inside the stage, and each branch head and then each mid buffer
+is resized a step at a time towards the mean arrival, keeping the round
+with the least spread. Its first version measured after each resize
+without estimating the resized cells' nets again from the routes, saw the
+mean fall by 42 ps that was not there, and was discarded; with the
+estimate repeated each round, the spread at global route fell from 95.1
+to 74.8 ps (mean 344.8 to 337.3 ps). The rounds do not converge: the
+heads' best round is the third of five, and the mids' rounds only widen
+the spread, so the kept state is the heads' third. The stage's own
+placement estimates ranked the two the other way (spread 74.6 against
+92.6 ps), as the job's plan warned. For the routed build, the SRAMs'
+buffers hang only on the region taps.
 
 The routed tree
 ---------------
