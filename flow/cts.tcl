@@ -93,9 +93,13 @@ set start [clock milliseconds]
 set db [ord::get_db]
 set clk_net [$block findNet clk]
 
-# Loads per leaf and per mid buffer, and the cells. A BUFx8 leaf with 16
-# registers stays under 30 ps of slew at TT and draws about 3.4 uW against
-# the BUFx12's 5.5 uW at 11.7 registers.
+# Loads per leaf and per mid buffer, and the cells. In the LVT trials a
+# BUFx8 leaf with 16 registers stayed under 30 ps of slew at TT and drew
+# about 3.4 uW against the BUFx12's 5.5 uW at 11.7 registers. Every cell of
+# clk's tree is SLVT: against the same tree in LVT the mean arrival at SS
+# fell by 57 ps at this stage and 50 ps at global route, for 1.1 mW more
+# clock power in the estimate at TT and about 900 more SLVT cells
+# (trials t7 and t8, runs/clock_tree.rst).
 set leaf_size 16
 set mid_size 8
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
@@ -264,7 +268,7 @@ puts [format "cts: trunk of %d segments of %.0f um from the pin to the hub; taps
 # region nearest their centre that has a copy.
 set copy_minimum $leaf_size
 
-# Every gate copy is an LVT ICGx5, which drives its mid buffers itself.
+# Every gate copy is an SLVT ICGx5, which drives its mid buffers itself.
 # The synthesized ICGx1 (RVT) took 39 ps at SS to drive one BUFx24 root
 # buffer, which took another 37 ps; an ICGx5 drives seven BUFx12 mids in
 # about the time of the two. The registers on clk itself get a BUFx12 in
