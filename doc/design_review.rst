@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row gives the
 failing case, its severity, the fix in the design (or the reason for none)
 and the bench run or flow run that covers it. Rows 13 to 15 come from a
-second reading of the plan. Bench runs are named by their plusargs in the
+second reading of the plan, and rows 16 to 20 from a reading of the plan
+for the designed compute-clock tree of release 1.2. Bench runs are named by their plusargs in the
 design's JSON file, and the layout figures by their run in the runs table.
 
 .. list-table::
@@ -159,3 +160,56 @@ design's JSON file, and the layout figures by their run in the runs table.
        descriptor naming it that arrives while the copy waits is held until
        the copy is done.
      - ``commit`` (older units keep the old values, newer ones get the new)
+   * - 16
+     - Aims of the clock-tree redesign written as sign-off goals: a release
+       that misses an aim would end in SIGNOFF OPEN, and the release bars
+       allow nothing open.
+     - medium
+     - The sign-off goals carry only the bar for adopting a tree (lower
+       insertion delay, clock power and total power than release 1.1, the
+       spread not wider); the aims (335 ps, 10.40 mW) are judged in the
+       clock-tree record and the README's target table.
+     - both configurations' ``--release`` runs (README, Release 1.2)
+   * - 17
+     - Slack goals pinned to release 1.1's +4.6 ps (setup) and +5.4 ps
+       (hold) sit on the ECO stage's 5-ps hold margin, and raising them adds
+       hold cells.
+     - medium
+     - Sign-off requires slack of at least 0, as the specification does;
+       the flow's margins stay those set from the measured loss between
+       stage and sign-off, and hold slack and hold cells are judged
+       together.
+     - the hold-cell count (``scripts/hold_cells.tcl``) and the
+       stage-to-sign-off table in the clock-tree record (The adopted tree)
+   * - 18
+     - The insertion delay measured by an own script on the flow's
+       extraction, while sign-off reports clock figures of its own from its
+       own extraction.
+     - medium
+     - The clock-tree record says which statistic, corner and extraction
+       ``clock_latency_ns`` and the arrival figures are (the mean over every
+       register clock pin at SS, midpoint of early and late), and the goal
+       sits on ``clock_latency_ns``.
+     - the comparison in the clock-tree record (The release 1.1 tree; The
+       adopted tree)
+   * - 19
+     - The leakage configuration's goal fixed at release 1.1's closed-block
+       leakage lets a recovery pass with more leakage than the new closed
+       block has; tree nets not typed CLOCK would be swapped by the recovery
+       and fail ``frozen``.
+     - high
+     - The goal is the new closed block's leakage from its whole sign-off
+       run, and every net that ``flow/cts.tcl`` creates is typed CLOCK.
+     - the leakage configuration's whole run with the new goal, ``frozen``
+       at 0 changes
+   * - 20
+     - The clock-tree stage estimates every clock wire as M5 and has no
+       workload activity, so trials judged there can be ranked wrongly, at
+       about two hours a route.
+     - medium
+     - Trials are judged at global route with layer-aware estimates and
+       with clock power at TT from each gate's workload activity
+       (``scripts/clock_power_estimate.tcl``); the balance step measures
+       inside the stage on its own global route.
+     - the stage estimates against sign-off's figures for the adopted tree
+       in the clock-tree record

@@ -280,17 +280,22 @@ Clocks
 both enter on the west edge. In scan shift both come from the tester at 10
 ns. Each has a tree of its own from its pin. ``clk`` reaches the seven SRAM
 macros and 11,894 registers, most of them behind the eleven clock gates of
-the units and lanes, and ``hclk`` reaches 196 registers without gating. Only
+the units and lanes, and ``hclk`` reaches 196 registers without gating.
+From release 1.2 ``clk``'s tree is built by the flow's own script: a
+repeated trunk from the pin to the core's centre, a balanced tree to four
+region taps, and a copy of each clock gate in every region that holds its
+registers (28 copies of the eleven gates, each on the same enable). Only
 the configuration crossing passes data between the two (Specification,
 Clocks and resets).
 
 The insertion delay is the time from the clock pin to a register's clock
 pin. The mean over the registers is the figure that matters at the boundary,
 because the port budgets are counted from it (see Port budgets). The
-registers on port paths lie within 45.7 ps of the mean at every corner,
-against the 47.2 ps (5% of the period) that sign-off allows on ``clk``.
+registers on port paths lie within 31.5 ps of the mean at SS and 20.0 ps
+at FF (``make port-regs``), and sign-off's ``port_skew_ns`` is 36.7 ps,
+against the 47.2 ps (5% of the period) that it allows on ``clk``.
 
-.. list-table:: Insertion delay (ps), third full pass, ECO stage (0ee23cc), functional mode
+.. list-table:: Insertion delay (ps), release 1.2, ECO stage (build of fbd527c), functional mode
    :header-rows: 1
    :widths: 10 8 12 12 12 16 16 16
 
@@ -304,52 +309,52 @@ against the 47.2 ps (5% of the period) that sign-off allows on ``clk``.
      - early to late, 5% OCV
    * - ``clk``
      - SS
-     - 402.9
-     - 444.6
-     - 500.0
-     - 410.2 to 490.3
-     - 336.8 to 400.6
-     - 316.5 to 530.8
+     - 257.2
+     - 293.9
+     - 326.4
+     - 262.3 to 314.0
+     - 235.9 to 266.2
+     - 220.5 to 349.6
    * - ``clk``
      - TT
      -
-     - 329.0
+     - 235.2
      -
      -
      -
      -
    * - ``clk``
      - FF
-     - 237.1
-     - 263.8
-     - 306.2
-     - 241.9 to 306.2
-     - 219.2 to 247.4
-     - 206.2 to 326.9
+     - 180.4
+     - 204.2
+     - 224.7
+     - 184.2 to 219.8
+     - 165.5 to 199.6
+     - 154.7 to 240.8
    * - ``hclk``
      - SS
-     - 83.6
-     - 86.5
-     - 88.3
-     - 83.6 to 88.3
+     - 84.9
+     - 87.1
+     - 89.2
+     - 84.9 to 89.2
      -
-     - 76.7 to 95.8
+     - 77.9 to 96.8
    * - ``hclk``
      - TT
      -
-     - 62.3
+     - 62.7
      -
      -
      -
      -
    * - ``hclk``
      - FF
-     - 46.8
-     - 48.5
-     - 49.9
-     - 46.8 to 49.9
+     - 47.2
+     - 48.9
+     - 50.9
+     - 47.2 to 50.9
      -
-     - 43.3 to 53.8
+     - 43.7 to 54.8
 
 Least, mean and greatest are taken over the registers, each midway between
 its early and late arrival, from the ECO stage's summary
@@ -357,12 +362,22 @@ its early and late arrival, from the ECO stage's summary
 means are the figures ``clock_arrival_*_func_TT_ns`` of the whole sign-off
 run on the ECO stage's block. The port registers come from ``make
 port-regs`` on the ECO stage's database and extraction. The last column is
-the rising edge from ``report_clock_latency`` on the same database and
-extraction, the report that the final stage writes into
-``build/final/reports/latency_{slow,fast}.txt``. It runs at SS from the
-clock pin of ``u_win_l1_b`` to the register ``u_sequencer.current_valid``,
-and at FF from the clock pin of ``u_dec_l0`` to the register
-``shadow_rate[78]``.
+the rising edge from ``report_clock_latency`` in the final stage's reports
+(``build/final/reports/latency_{slow,fast}.txt``), on the final stage's
+database and extraction, since the ECO stage writes no such report; the
+arrivals in the ECO stage's summary differ from the final stage's by 0.1
+ps at most. It runs at SS from the clock pin of ``u_dec_l0`` to the
+register ``g_lane[0].u_lane.fold_line[242]``, and at FF from the clock pin
+of ``u_orig`` to the register ``u_window_writer.serial_data[5]``.
+
+For the chip's tree this means, against release 1.1: every partner of a
+``clk`` port needs its clock 150.7 ps earlier at SS (293.9 ps after our
+pin against 444.6 ps) and 59.6 ps earlier at FF (204.2 against 263.8 ps).
+A chip tree balanced to release 1.1's views is that much late for this
+block: our inputs lose that much setup, and the partners of our outputs
+that much hold, so the tree must be balanced again to the new views. The spread inside the block is narrower
+(69.2 against 97.0 ps at SS), and the SRAMs are clocked 27.6 to 58.0 ps
+ahead of the register mean at SS. ``hclk`` is unchanged within 0.6 ps.
 
 The timing models count every arc from the ``clk`` and ``hclk`` pins and
 hold the trees and their 5% derates, so a top level applies no derate to
@@ -424,8 +439,8 @@ Port budgets
 Every budget is the part of the clock period that lies outside the block. It
 is counted from the mean clock arrival at the block's registers, not from
 the clock pin. The chip's tree must therefore deliver the partner's clock to
-its registers at our mean arrival (444.6 ps after our ``clk`` pin at SS, see
-Clocks). The partner's part of the path must then fit in the budget (its
+its registers at our mean arrival (293.9 ps after our ``clk`` pin at SS, see
+Clocks; 444.6 ps in release 1.1). The partner's part of the path must then fit in the budget (its
 clock-to-output and wire for our inputs, its wire and setup time for our
 outputs), and the rest of the period is ours. Timing with the Liberty models
 checks this directly, and the figure is for planning the tree. The minimum
@@ -445,13 +460,15 @@ registers:
 ======  =====================================================  ===========================
 corner  ``clk`` reference register                             ``hclk`` reference register
 ======  =====================================================  ===========================
-SS      ``g_lane[0].u_lane.g_difference[1].early[1]$_DFF_P_``  ``lambda1[4]$_DFFE_PP_``
-TT      ``u_window_writer.beat_samples[227]$_DFFE_PP_``        ``rate0[1]$_DFFE_PP_``
-FF      ``g_lane[4].u_lane.head1[47]$_DFF_P_``                 ``rate1[55]$_DFFE_PP_``
+SS      ``orig_write_data[63]$_DFFE_PP_``                      ``rate0[39]$_DFFE_PP_``
+TT      ``orig_write_data[181]$_DFFE_PP_``                     ``rate1[31]$_DFFE_PP_``
+FF      ``u_coarse_array.g_candidate[5].sad[9]$_DFFE_PP_``     ``rate0[17]$_DFFE_PP_``
 ======  =====================================================  ===========================
 
-Their clock arrives at SS 413.0 ps (early) to 475.9 ps (late) after the
-edge at our ``clk`` pin, and 79.0 to 93.7 ps on ``hclk``. The timing models
+Their clock arrives at SS 271.9 ps (early) to 315.4 ps (late) after the
+edge at our ``clk`` pin, and 79.7 to 94.2 ps on ``hclk``
+(``build/views/block_ports_func_ss.txt``; release 1.1: 413.0 to 475.9 ps
+and 79.0 to 93.7 ps). The timing models
 count every arc from the clock pin instead, so a top level that reads them
 needs no reference register.
 

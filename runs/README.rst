@@ -36,6 +36,10 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-23  4f01075   5          leakage  +7.4         0           +7.2     n/a       n/a     12,061      leakage_closed.rst
 12-24  68f023a   5          ECO      +6.7         0           +5.4     n/a       1       12,060      release.rst
 12-24  33c6112   5          ECO      +4.6         0           +5.8     n/a       7       n/a         clock_tree.rst
+12-24  fbd527c   5          CTS      +0.9         0           +10.0    n/a               n/a         clock_tree.rst
+12-24  fbd527c   5          GRT      -12.2        -43.8       -0.6     0                 n/a         clock_tree.rst
+12-24  fbd527c   5          routed   +0.1         0           -0.2     0         0       n/a         clock_tree.rst
+12-24  fbd527c   5          ECO      +0.1         0           +5.4     n/a       4       n/a         clock_tree.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack
@@ -66,3 +70,10 @@ equals the 134f48d row.
 The 33c6112 ECO row is the clock tree built by script, from an empty build
 folder, with the flow's extraction; it is not signed off
 (``runs/clock_tree.rst``).
+The fbd527c rows are the designed compute-clock tree of release 1.2, built
+from an empty build folder (build b15 in ``runs/clock_tree.rst``): the
+clock-tree stage after repair on placement estimates, the route stage
+after repair on global-route estimates, the final stage and the ECO stage
+with the flow's extraction for setup and hold. DRC is the router's marker
+count; the ECO stage's four markers (two M5 shorts between the same two
+nets, an M2 short and a V4 cut spacing) stayed through its two rounds of routing the named nets again.

@@ -6,8 +6,9 @@ average at SS, and its tree draws 11.56 mW of the block's 76.08 mW at TT on
 the workload. This record takes that tree apart on the database of record,
 sets the floor that wire and cells allow, and follows a tree built by
 script (``flow/cts.tcl``) from trials at the clock-tree stage and at global
-route to one full route. That route did not close (see the end), so the
-block of record stays release 1.1's.
+route to three full routes. The first two missed the bar or the aims; the
+third, built from an empty build folder at commit fbd527c, is the tree of
+release 1.2 (see The adopted tree).
 
 The release 1.1 tree
 --------------------
@@ -254,6 +255,129 @@ the mean stayed (412.7 to 411.9 ps; 395.2 to 395.3 ps at global route,
 spread 89.2 to 92.8 ps). The leaf in that region still serves 11
 registers spread over about 100 um, so its slew at TT is not known to be
 under 60 ps until a route. t7 has not been routed.
+
+The second routed tree
+----------------------
+
+``make final`` at commit 1c3806e (t7's tree, LVT) on the placement of the
+33c6112 build, 8 threads. At the final stage, with the flow's extraction,
+the mean was 343.3 ps at SS and the spread 80.5 ps: the stand-in buffers
+took away the 399.1-ps outlier of the first route, but the mean stayed
+above the 335-ps aim. Its ECO stage was stopped before it ended, once trials
+t8 and t9 had shown a lower mean, so it has no sign-off figures. Its build folder
+is no longer on the machine, so these two figures are all that is kept
+of it.
+
+The third routed tree
+---------------------
+
+Commit 0fb2e43 (t9's tree: every cell SLVT, the balance step, the SRAMs'
+buffers on the region taps) was first routed on a copy of the 33c6112
+build's placement. That build reached the final stage, and its ECO stage
+was cut off when the machine stopped; its folder was lost with the
+machine. The same tree was then built from an empty build folder at
+commit fbd527c, which changes only comments in ``flow/cts.tcl``, with
+``make leakage`` on 8 threads (build b15 below). Its final stage repeats
+the first build's figures to the tenth of a picosecond (mean 293.8 ps,
+spread 69.2 ps, setup +0.1 ps at SS), as the flow is meant to at a fixed
+thread count.
+
+Stage times of b15, on a machine about 1.4 times slower than the one of
+release 1.1: synthesis 231 s, floorplan and grid 162 s, placement 1,247 s, clock
+tree 937 s (440 s of it in the balance step), route 4,234 s, final 247 s,
+ECO 9,000 s (2 h 30 min), leakage ECO 884 s and its shift check 169 s;
+``make leakage`` in all 4 h 46 min, 19.5 GB at most (the ECO stage).
+
+The clock-tree stage's balance rounds, with the stage's own global route
+(mean and spread at SS)::
+
+   head round 1: mean 334.0 ps, spread 76.3 ps; 15 resized
+   head round 2: mean 334.0 ps, spread 79.1 ps; 15 resized
+   head round 3: mean 334.3 ps, spread 75.9 ps; 13 resized
+   head round 4: mean 335.0 ps, spread 85.3 ps; 13 resized
+   head round 5: mean 336.7 ps, spread 83.9 ps; 10 resized
+   mid round 1:  mean 338.6 ps, spread 82.8 ps; 63 resized
+   mid round 2:  mean 337.7 ps, spread 89.4 ps; 62 resized
+   mid round 3:  mean 338.8 ps, spread 90.7 ps; 58 resized
+   kept: head round 3
+
+Each figure at each stage of b15, against sign-off on the same block (SS
+for the arrivals and setup, FF for hold, TT for power):
+
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+stage (parasitics)              mean SS     spread SS   setup SS    hold FF     hold cells  clock power
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+clock tree (placement)          354.0       74.6        +0.9        +10.0       1,037
+clock tree, balance (own GRT)   334.3       75.9
+route (global route, repaired)  338.2       74.8        -12.2       -0.6        1,089       9.615 mW
+final (flow's extraction)       293.8       69.2        +0.1        -0.2        1,089
+ECO (flow's extraction)         293.9       69.2        +0.1        +5.4        1,089
+sign-off                        293.9       69.2        +0.1        +5.4        1,089       9.074 mW
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Times are in ps. Hold cells are the buffers that hold repair names
+``holdN``, from the stage summaries and, for the final and ECO stages,
+``scripts/hold_cells.tcl`` on the stage's database and extraction (the ECO
+stage also put one delay cell at a scan pin for the shift mode). The clock
+power is ``scripts/clock_power_estimate.tcl`` at TT with the workload's gate
+activity on the route stage's global-route database. Sign-off's figures are
+those of two partial runs on the ECO stage's block at fbd527c, each with
+its own output folder: ``--only power`` and ``--only slack,clocks``.
+
+The adopted tree
+----------------
+
+b15's tree clears every bar, and meets both aims on insertion delay and
+clock power. Sign-off's figures on the ECO stage's block, from the two
+partial runs above:
+
+=========================  ============  ===========  =====================
+figure (sign-off)          release 1.1   b15          aim / bar
+=========================  ============  ===========  =====================
+``clock_latency_ns``       0.4446        0.2939       0.335 / lower
+``clock_skew_ns``          0.0970        0.0692       not wider
+``clock_power_mw``         11.560        9.074        10.40 / lower
+``power_mw``               76.08         73.43        lower / not higher
+``leakage_power_mw``       1.0072        1.0276       (leakage goal)
+setup at SS                +4.6 ps       +0.1 ps      not lower / 0
+hold at FF, worse mode     +5.4 ps       +5.4 ps      not lower / 0
+hold cells                 2,708         1,089        not more / reported
+worst clock slew           n/a           39.5 ps      60 ps (``clocks``)
+=========================  ============  ===========  =====================
+
+The mean is 34% lower than release 1.1's and 41 ps under the aim; clock
+power is 21% lower and 1.33 mW under the aim. Hold at FF is +5.444 ps
+against release 1.1's +5.401 ps. Setup at SS is +0.143 ps against +4.599
+ps, so the aim of not lower is missed on this tree. Every stage repairs
+setup with no margin (``repair_timing -setup_margin 0`` in the clock-tree,
+route and ECO stages), so the last figure lands just above 0 wherever the
+tree leaves the worst paths; a setup margin in the route and ECO stages is
+the next attempt for this aim. The leakage of the closed block is 20 uW
+above release 1.1's; it is not broken down here.
+
+Insertion delay, sign-off against the flow. ``clock_latency_ns`` (0.29385)
+and ``clock_arrival_clk_func_SS_ns`` are the same number, and equal the
+ECO stage's summary (293.9 ps, flow's extraction) to the tenth of a ps, as
+for release 1.1; ``clock_skew_ns`` (0.06923) equals the summary's spread.
+At TT sign-off gives 235.2 ps, at FF 204.2 ps.
+
+The stage estimates against sign-off, for this tree (the table under The
+third routed tree): the clock-tree stage's placement estimate read the
+mean 60 ps late, the stage's own global route 40 ps late, and the route
+stage's global route 44 ps late; the spread read 5 to 7 ps wide at each.
+Clock power at global route read 9.615 mW, 6% over sign-off's 9.074 mW.
+Setup read -12.2 ps at global route after repair and +0.1 ps once
+extracted, and the flow's extraction at the ECO stage equals sign-off's
+setup and hold to the tenth of a ps, so the ECO stage's 5-ps hold margin
+is kept whole at sign-off (+5.4 ps) and the hold margins need no change.
+Trial t9's own global-route figures for the same tree (337.3 ps, 74.8 ps)
+were 43.4 and 5.6 ps over sign-off's.
+
+.. image:: images/clock_tree_b15.png
+   :width: 100%
+
+The routed block of the adopted tree, as ``flow/final.tcl`` draws it from
+its GDS (final stage of build b15, commit fbd527c).
 
 .. image:: images/clock_tree_route.png
    :width: 100%

@@ -1,6 +1,29 @@
 Hand-off views
 ==============
 
+Release 1.2 views
+-----------------
+
+The views were built again from the leakage-recovery database of build b15
+(commit fbd527c, the designed compute-clock tree; ``runs/clock_tree.rst``)
+with ``make -j 6 views``: 2,010 s, 1.9 GB at most, on a machine about 1.4
+times slower than the one of release 1.1 (model pairs 1,415 to 1,608 s a
+session, the block's own port slack 344 to 364 s). The flow and the view
+scripts are those of release 1.1.
+
+- The LEF came out byte for byte the same as release 1.1's: the outline,
+  pins and pin shapes did not change.
+- The 12 timing models and the 6 constraint views changed, since the
+  clocks arrive earlier. The constraint views name new reference
+  registers (``doc/integration.rst``, Port budgets); at SS in the
+  functional mode ``orig_write_data[63]`` on ``clk``, clocked 271.9 ps
+  (early) to 315.4 ps (late) after the pin, against 413.0 to 475.9 ps for
+  release 1.1's.
+
+``make views-check`` and ``make views-check-faults`` on these views run
+among the own checks of the whole sign-off run (``make signoff``) on b15;
+their figures go here once that run has ended.
+
 Release 1.1 views
 -----------------
 

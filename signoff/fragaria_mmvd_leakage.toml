@@ -20,11 +20,13 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
   "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # The recovery must lower the leakage that sign-off's power check reports
-# at TT on the closed block: 1.0072 mW in the whole sign-off run on the
-# third pass's ECO stage (flow of commit 0ee23cc).
+# at TT on the closed block: 1.0276 mW (1.02764) on the ECO stage of the
+# designed compute-clock tree (build from an empty folder at commit
+# fbd527c, sign-off power check on build/eco). Release 1.1's closed block
+# had 1.0072 mW.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.0072
+max = 1.0276
 
 [[mode]]
 name = "func"

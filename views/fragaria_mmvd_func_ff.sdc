@@ -42,8 +42,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Port budgets count from the mean clock arrival at the registers.
 set_propagated_clock [all_clocks]
-set clk_outside [list -clock clk -reference_pin [get_pins {g_lane[4].u_lane.head1[47]$_DFF_P_/CLK}]]
-set hclk_outside [list -clock hclk -reference_pin [get_pins {rate1[55]$_DFFE_PP_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {u_coarse_array.g_candidate[5].sad[9]$_DFFE_PP_/CLK}]]
+set hclk_outside [list -clock hclk -reference_pin [get_pins {rate0[17]$_DFFE_PP_/CLK}]]
 
 # window link, from the reference cache
 set window_inputs [get_ports {window_valid window_data[*]}]

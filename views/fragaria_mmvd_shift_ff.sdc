@@ -48,8 +48,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Every port has 40% of its clock, counted from the mean clock arrival.
 set_propagated_clock [all_clocks]
-set clk_outside [list -clock clk -reference_pin [get_pins {g_lane[4].u_lane.head1[47]$_DFF_P_/CLK}]]
-set hclk_outside [list -clock hclk -reference_pin [get_pins {rate1[55]$_DFFE_PP_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {u_coarse_array.g_candidate[5].sad[9]$_DFFE_PP_/CLK}]]
+set hclk_outside [list -clock hclk -reference_pin [get_pins {rate0[17]$_DFFE_PP_/CLK}]]
 set tester_budget [expr {0.4 * 10000}]
 
 # ports on clk: links, compute reset, test controls and chains 0 to 14

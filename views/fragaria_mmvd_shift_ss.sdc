@@ -48,8 +48,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Every port has 40% of its clock, counted from the mean clock arrival.
 set_propagated_clock [all_clocks]
-set clk_outside [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.g_difference[1].early[1]$_DFF_P_/CLK}]]
-set hclk_outside [list -clock hclk -reference_pin [get_pins {lambda1[4]$_DFFE_PP_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {orig_write_data[63]$_DFFE_PP_/CLK}]]
+set hclk_outside [list -clock hclk -reference_pin [get_pins {rate0[39]$_DFFE_PP_/CLK}]]
 set tester_budget [expr {0.4 * 10000}]
 
 # ports on clk: links, compute reset, test controls and chains 0 to 14

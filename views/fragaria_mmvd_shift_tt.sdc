@@ -48,8 +48,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Every port has 40% of its clock, counted from the mean clock arrival.
 set_propagated_clock [all_clocks]
-set clk_outside [list -clock clk -reference_pin [get_pins {u_window_writer.beat_samples[227]$_DFFE_PP_/CLK}]]
-set hclk_outside [list -clock hclk -reference_pin [get_pins {rate0[1]$_DFFE_PP_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {orig_write_data[181]$_DFFE_PP_/CLK}]]
+set hclk_outside [list -clock hclk -reference_pin [get_pins {rate1[31]$_DFFE_PP_/CLK}]]
 set tester_budget [expr {0.4 * 10000}]
 
 # ports on clk: links, compute reset, test controls and chains 0 to 14
