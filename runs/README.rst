@@ -39,7 +39,7 @@ date   commit    lanes      stage    WNS clk      TNS clk     hold     overflow 
 12-24  fbd527c   5          CTS      +0.9         0           +10.0    n/a               n/a         clock_tree.rst
 12-24  fbd527c   5          GRT      -12.2        -43.8       -0.6     0                 n/a         clock_tree.rst
 12-24  fbd527c   5          routed   +0.1         0           -0.2     0         0       n/a         clock_tree.rst
-12-24  fbd527c   5          ECO      +0.1         0           +5.4     n/a       4       n/a         clock_tree.rst
+12-24  fbd527c   5          ECO      +0.1         0           +5.4     n/a       4       11,797      clock_tree.rst
 =====  ========  =========  =======  ===========  ==========  =======  ========  =====  ==========  ==================
 
 GRT rows give placement slack in ``place_first.rst`` and global-route slack

@@ -329,7 +329,7 @@ The adopted tree
 
 b15's tree clears every bar, and meets both aims on insertion delay and
 clock power. Sign-off's figures on the ECO stage's block, from the two
-partial runs above:
+partial runs above and equal in the whole run below:
 
 =========================  ============  ===========  =====================
 figure (sign-off)          release 1.1   b15          aim / bar
@@ -354,6 +354,24 @@ route and ECO stages), so the last figure lands just above 0 wherever the
 tree leaves the worst paths; a setup margin in the route and ECO stages is
 the next attempt for this aim. The leakage of the closed block is 20 uW
 above release 1.1's; it is not broken down here.
+
+Whole sign-off runs in build b15, side by side, each with ``--record``
+(``runs/signoff.csv``): ``make signoff`` (about 3,350 s for the sign-off
+run, then the own checks) and ``make signoff-leakage`` (2,441 s, 13.0 GB at
+most). Both ended in SIGNOFF FAIL on one item alone, ``electrical``
+``port_buffers``: ``scan_in[0]`` and ``scan_in[1]`` reach the SI pins of
+their chains' first flops with no buffer between. The placement stage
+buffers the ports (``buffer_ports``) before the chains are stitched, so
+no scan input gets a port buffer from it; the other 14 scan inputs each
+drive a cell that a later repair put there (11 hold buffers, a shift-mode
+delay cell, two slew-repair wire buffers), and with this tree's earlier
+clock the first two need none. Every other check passed: 29 in each run,
+``drc``, ``lvs`` (the ECO stage's four router markers are not seen),
+``ir`` (2.20% in the main run, 2.17% in the leakage one), ``clocks``, ``goals``
+(7 of 7, the bar among them) and ``faults`` (6 of 6) in the main one,
+``frozen`` (26 of 26, 0 changes) and ``goals`` (4 of 4, the new leakage
+goal) in the leakage one. The item stands in ``signoff/pending``, and the
+fix is a buffer at every scan input in the flow.
 
 Insertion delay, sign-off against the flow. ``clock_latency_ns`` (0.29385)
 and ``clock_arrival_clk_func_SS_ns`` are the same number, and equal the

@@ -104,3 +104,57 @@ Timing before and after (flow's extraction, ps)::
    functional, after    slow setup +7.5  hold +24.4   fast hold +7.2
    shift, before        slow setup +745.4             fast hold +5.4
    shift, after         slow setup +706.1             fast hold +7.2
+
+Release 1.2 block
+-----------------
+
+The same stage, unchanged, on the closed block of the designed
+compute-clock tree (build b15, commit fbd527c, ``runs/clock_tree.rst``),
+from ``make leakage`` in that build on 4 threads: the functional session
+884 s (3.7 GB at most), the shift check 169 s with no new violation.
+
+=====  ==========  =======  ==========  =======  ==================
+round  candidates  taken    taken back  swapped  saved at TT (uW)
+=====  ==========  =======  ==========  =======  ==================
+1      18,946      17,231   1,391       15,840   90.11
+2      6,262       2,487    565         1,922    3.20
+3      3,836       155      104         51       0.13
+4      3,687       45       35          10       0.01
+5      3,642       19       16          3        0.00
+6      3,623       5        4           1        0.00
+7      3,618       4        4           0        0.00
+=====  ==========  =======  ==========  =======  ==================
+
+From ``make leakage-report`` (shares of the 85,971 standard cells, taps,
+fill and macros left out; leakage by the kit's Liberty at TT without state
+conditions):
+
+==========  ==============  ==============  ===============
+flavour     closed          recovered       change
+==========  ==============  ==============  ===============
+SLVT        6,913 (8.04%)   2,299 (2.67%)   -4,614
+LVT         13,037 (15.16%) 4,438 (5.16%)   -8,599
+RVT         66,021 (76.79%) 79,234 (92.16%) +13,213
+uW, cells   181.34          87.89           -93.45 (-51.5%)
+uW, total   1,083.64        990.19          -93.45 (-8.6%)
+==========  ==============  ==============  ===============
+
+Beside sign-off's power check of both whole runs (``make leakage-report``)::
+
+   closed     sign-off SLVT 86.71  LVT 33.13  RVT 5.50  macros 902.30  total 1027.64 uW
+   recovered  sign-off SLVT 39.65  LVT  6.79  RVT 8.72  macros 902.30  total  957.46 uW
+
+So sign-off reads the standard cells' leakage at 125.3 uW before and 55.2
+uW after (-56.0%). The SLVT cells of ``clk``'s tree (about 900) stay SLVT (``frozen`` holds the clock
+tree), so the recovered block keeps more SLVT cells than release 1.1's
+(1,469) and its cells leak more by the kit's figure (87.89 against 50.94
+uW). Sign-off's power check reads 1.0276 mW on the closed block and
+0.9575 mW on the recovered one (-6.8%), against release 1.1's 1.0072 and
+0.9380 mW; the leakage configuration's goal is now the closed block's
+1.0276 mW. Its whole run (``make signoff-leakage SIGNOFF_ARGS=--record``
+in build b15, 2,441 s beside the main configuration's run, 13.0 GB at
+most) passed ``frozen`` (26 of 26 items, 0 changes),
+``goals`` (4 of 4) and every other check but ``electrical``, whose
+``port_buffers`` item fails on ``scan_in[0]`` and ``scan_in[1]`` (README,
+Release 1.2); its verdict was SIGNOFF FAIL. Setup +0.8 ps at SS, hold
++7.2 ps at FF, 72.49 mW on the workload, 9.01 mW of it in the clocks.
