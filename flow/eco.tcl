@@ -365,6 +365,63 @@ proc hold_swaps {margin} {
 set start [clock milliseconds]
 clear_changed_nets
 set hold_margin 5
+
+# Port buffers. The placement stage buffers the input ports before the scan
+# chains are stitched, so a scan input reaches its first flop's SI pin
+# directly unless a later repair puts a cell on its net. On the designed
+# compute-clock tree two scan inputs kept none, and sign-off's electrical
+# check failed on them (port_buffers, build b15 of commit fbd527c). Every
+# input port whose net reaches a pin of anything but a buffer (BUF or HB
+# cells) gets a buffer of its own here, before the timing repair sees it.
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set direct 1
+        }
+      }
+    }
+    if {$direct} {
+      lappend found [list [$bterm getName] $loads [$bterm getBBox]]
+    }
+  }
+  return $found
+}
+# The resizer puts the buffer at its loads; it goes beside the port instead,
+# inside the core, and is legalized with the other new cells below.
+set port_buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
+set core [[ord::get_db_block] getCoreArea]
+set index 0
+foreach item [unbuffered_inputs] {
+  lassign $item port loads box
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
+    -buffer_name port_buffer$index -net_name port_buffer_net$index
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst setLocation $x $y
+      puts $summary [format "port buffer: %s, %d loads, %s beside the port at (%.1f, %.1f)" \
+        $port [llength $loads] [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  incr index
+}
+puts $summary "port buffers: $index"
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # The swaps are made with the incremental global route closed: inside it,
@@ -523,9 +580,15 @@ for {set attempt 1} {$changed_nets} {incr attempt} {
     puts $summary "detailed route stopped on $pin (DRT-1231), net [[lindex $nets 0] getName] routed again"
   } else {
     set names [marker_nets $report_dir/drc.rpt]
-    if {![llength $names] || $attempt >= 5 || $marker_rounds >= 2} {
+    # A round that leaves markers on the same nets as the round before
+    # ends the retries: on build b15 (commit fbd527c) each round of routing
+    # the named nets again left the same four markers on the same four
+    # nets, at about 45 minutes a round.
+    if {![llength $names] || $attempt >= 5 || $marker_rounds >= 2 || \
+      ([info exists marker_names] && [lsort $names] eq [lsort $marker_names])} {
       break
     }
+    set marker_names $names
     incr marker_rounds
     set nets {}
     foreach name $names {

@@ -370,8 +370,11 @@ clock the first two need none. Every other check passed: 29 in each run,
 ``ir`` (2.20% in the main run, 2.17% in the leakage one), ``clocks``, ``goals``
 (7 of 7, the bar among them) and ``faults`` (6 of 6) in the main one,
 ``frozen`` (26 of 26, 0 changes) and ``goals`` (4 of 4, the new leakage
-goal) in the leakage one. The item stands in ``signoff/pending``, and the
-fix is a buffer at every scan input in the flow.
+goal) in the leakage one. The item stands in ``signoff/pending``. The ECO
+stage now gives every input port whose net reaches anything but a buffer
+a BUFx2 beside the port; tried alone on b15's ECO database, the step found
+``scan_in[0]`` and ``scan_in[1]`` and no other port, as sign-off does. The
+stage with it has not run yet.
 
 Insertion delay, sign-off against the flow. ``clock_latency_ns`` (0.29385)
 and ``clock_arrival_clk_func_SS_ns`` are the same number, and equal the
