@@ -20,9 +20,19 @@ scripts are those of release 1.1.
   (early) to 315.4 ps (late) after the pin, against 413.0 to 475.9 ps for
   release 1.1's.
 
-``make views-check`` and ``make views-check-faults`` on these views run
-among the own checks of the whole sign-off run (``make signoff``) on b15;
-their figures go here once that run has ended.
+``make views-check`` and ``make views-check-faults`` ran among the own
+checks of the whole sign-off run on b15 (``make signoff
+SIGNOFF_ARGS=--record``, commit 7295dbd), to the bounds of release 1.1:
+all nine parts passed (layout, six models, two constraint views); every
+model's port checks lie within -0.23 to +0.28 ps of the block's own
+slack, 0 port checks beyond 2 ps optimistic or 20 ps pessimistic. The
+faults check passed the delivered views in its four control cases, and
+each of its six broken copies failed as it must (optimistic input, early
+arc taken late, outside file, moved pin, missing pin, fast model). The
+other own checks of that run passed as well: scan shift through all 16
+chains, reset simulation, the coarse-to-fine bound on the RTL and the
+routed netlist (7 cycles of 9), the Vt shares (SLVT 8.0%) and the port
+registers.
 
 Release 1.1 views
 -----------------
