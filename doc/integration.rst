@@ -735,9 +735,10 @@ derated by 10% at every corner, and every figure that rests on them (the
 timing of their paths, the block power and the drop) is an estimate.
 
 When ``hresetn`` falls between hclk edges, ``hreadyout`` rises through the
-clear pin of ``fabric_running`` and one gate. That path is not timed, since
-OpenSTA times no path through a clear pin, and ``hresp`` keeps its value
-until the next hclk edge, which the bench does not check.
+clear pin of ``fabric_running`` and one gate. That path is not timed:
+``hresetn`` falls asynchronously to hclk, and OpenSTA's preset and clear
+arcs are left disabled. ``hresp`` keeps its value until the next hclk edge,
+which the bench does not check.
 
 The models' setup and hold arcs are scalars, measured with the
 specification's driving cell (``BUFx2_ASAP7_75t_R``) at every input and its

@@ -323,10 +323,10 @@ output of the compute links is forced low as soon as ``rst_n`` falls. The
 fabric domain takes the compute reset through a further two-flop synchronizer,
 so that all its registers see it at the same hclk edge, at most three hclk
 cycles after ``rst_n`` falls. It sees the compute reset until up to four hclk
-cycles after ``rst_n`` rises, and a COMMIT written before then is abandoned
-with the aborted bit set. On seeing it, the fabric side clears the bank valid
-bits, abandons a pending commit (setting the aborted bit) and clears the
-commit handshake. Until then STATUS still shows the state from before the
+cycles after ``rst_n`` rises, and a COMMIT written while it sees it is
+abandoned with the aborted bit set. On seeing it, the fabric side clears the
+bank valid bits, abandons a pending commit (setting the aborted bit) and
+clears the commit handshake. Until then STATUS still shows the state from before the
 reset, and a commit whose copy was made just before the reset can still
 complete there, with its bank marked valid for those few cycles. The compute
 side never uses such a bank, since its shadow is cleared and no unit starts on

@@ -22,8 +22,9 @@ constraints, so the block was laid out once more from an empty build folder
   since the two AHB-Lite budgets of 1.35 ns add up to more than the 2.5-ns
   period, and sign-off allows no ``set_max_delay`` longer than 0.943 ns.
   The flop's release is timed as recovery and removal against hclk within
-  the input budget. The clear arc itself is not timed, since OpenSTA times
-  no path through a preset or clear pin.
+  the input budget. The clear arc itself is not timed: ``hresetn`` falls
+  asynchronously to hclk, and OpenSTA's preset and clear arcs are left
+  disabled.
 - The drop analysis fed every 50-um site with a VDD and a VSS bump 3.2 um
   apart. It now feeds a 50-um array of 8 by 2 sites centred on the block,
   VDD and VSS alternating, each bump a 20-um pad joined to its net's M9

@@ -11,9 +11,11 @@ read_db $db_file
 set block [ord::get_db_block]
 
 # bump array
-# The chip's 50-um array is centred on the block, nine columns by two rows,
-# with VDD and VSS alternating along each row and between the rows. Each bump
-# lands on a 20-um pad, which joins every M9 strap of its net under it.
+# The chip's 50-um array is centred on the block, one column for each whole
+# 50 um of die width and one row for each whole 50 um of height (eight by two
+# on this die), with VDD and VSS alternating along each row and between the
+# rows. Each bump lands on a 20-um pad, which joins every M9 strap of its net
+# under it.
 set bump_pitch 50.0
 set pad_size 20.0
 set feed_step 2.5
